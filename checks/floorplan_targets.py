@@ -9,6 +9,8 @@ from collections import defaultdict
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+# the gate that opens a bank's scan input in shift mode
+SCAN_GATE = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
 
 
@@ -153,7 +155,7 @@ def pin_layers(layout, targets, top_layer):
 
 
 def scan_chains(layout, targets, count, longest):
-    """Trace every chain from scan_in[k] to scan_out[k] through buffers and scan flops.
+    """Trace every chain from scan_in[k] to scan_out[k] through buffers, gates and scan flops.
 
     A chain that enters a hardened block on its scan_in[j] leaves it on scan_out[j]. Its
     flops inside the block are counted by the block's own check.
@@ -198,7 +200,9 @@ def scan_chains(layout, targets, count, longest):
                     if SCAN_FLOP.match(master) and pin == "SI":
                         next_flop = instance
                         break
-                    if PASS_THROUGH.match(master) and pin == "A":
+                    if (PASS_THROUGH.match(master) and pin == "A") or (
+                        SCAN_GATE.match(master) and pin in ("A", "B")
+                    ):
                         frontier.extend(outputs(instance))
                     block_pin = re.match(r"scan_in(\[\d+\])$", pin)
                     if layout.classes.get(master, "").startswith("BLOCK") and block_pin:

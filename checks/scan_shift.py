@@ -12,6 +12,9 @@ import simulation
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+# the gate that opens a bank's scan input in shift mode; the shift itself shows that
+# its other input is high then
+GATE = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 BLOCK_SCAN_INPUT = re.compile(r"^scan_in\[(\d+)\]$")
 
 
@@ -27,7 +30,7 @@ class Chain:
 
 
 class Tracer:
-    """Chains from scan_in[k] to scan_out[k], through buffers, inverters and blocks."""
+    """Chains from scan_in[k] to scan_out[k], through buffers, inverters, gates and blocks."""
 
     def __init__(self, modules):
         self.modules = modules
@@ -55,7 +58,9 @@ class Tracer:
                     found.append(("flop", inversions, instance))
                 elif master in self.modules and block_pin:
                     found.append(("block", inversions, (instance, int(block_pin[1]))))
-                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                elif (pin == "A" and (BUFFER.match(master) or INVERTER.match(master))) or (
+                    pin in ("A", "B") and GATE.match(master)
+                ):
                     output = nets.pin_net.get((instance.name, "Y"))
                     if output and output not in seen:
                         seen.add(output)

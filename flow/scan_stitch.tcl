@@ -32,6 +32,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set port_stages [info exists scan_port_stage]
 if {$port_stages} {
   set stage_master [$db findMaster $scan_port_stage]
+  set gate_master [$db findMaster $scan_bank_gate]
 
   # the two stages count toward the chain limit
   set scan_chain_limit [expr {$scan_chain_limit - 2}]
@@ -60,6 +61,20 @@ proc scan_stage {name input clock_net x y} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$::stage_master getHeight]))}]
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
+  return $output
+}
+
+proc scan_gate {name input x y} {
+  set gate [odb::dbInst_create $::block $::gate_master $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $::scan_enable
+  set output [odb::dbNet_create $::block ${name}_Y]
+  [$gate findITerm Y] connect $output
+  set core [$::block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$::gate_master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$::gate_master getHeight]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   return $output
 }
 
@@ -183,6 +198,42 @@ proc chain_block {port side} {
   }
 }
 
+# The RTL holds the banks' scan inputs low, so a port scan_in[k] past the top's own
+# chains reaches no bank until it is stitched here: bank k / chains, pin k % chains,
+# counted from the first bank chain. The bank pin leaves its tie, and a tie cell
+# that then drives nothing goes too.
+proc bank_scan_input {index} {
+  set bank_index [expr {$index - $::scan_chain_count}]
+  set inst [$::block findInst u_bank[expr {$bank_index / $::bank_scan_chains}]]
+  if {$inst eq "NULL"} {
+    error "scan_in\[$index\] has no bank"
+  }
+  set iterm [$inst findITerm scan_in\[[expr {$bank_index % $::bank_scan_chains}]\]]
+  set tie [$iterm getNet]
+  $iterm disconnect
+  if {$tie ne "NULL"} {
+    set drivers {}
+    set loads 0
+    foreach other [$tie getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$tie getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {![regexp {^TIE} [[$driver getMaster] getName]]} {
+          error "scan input of [$inst getName] is driven by [[$driver getMaster] getName], not a tie"
+        }
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+  return $iterm
+}
+
 proc outside_pin {iterm} {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -209,17 +260,36 @@ proc block_clock_net {inst} {
 
 if {$port_stages} {
   set bank_stages 0
+  set bank_scan_chains 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[regexp {^scan_in\[\d+\]$} [$mterm getName]]} {
+          incr bank_scan_chains
+        }
+      }
+      break
+    }
+  }
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {![regexp {^scan_(in|out)\[(\d+)\]$} $port -> side index] || $index < $scan_chain_count} {
       continue
     }
-    lassign [chain_block $port $side] bank_pin buffers
+    if {$side eq "in"} {
+      set bank_pin [bank_scan_input $index]
+      set buffers {}
+    } else {
+      lassign [chain_block $port $side] bank_pin buffers
+    }
     set clock_net [block_clock_net [$bank_pin getInst]]
     set outputs [lmap buffer $buffers { [$buffer findITerm Y] getNet }]
     if {$side eq "in"} {
-      $bank_pin disconnect
       set input [$bterm getNet]
+      if {$input eq "NULL"} {
+        set input [odb::dbNet_create $block [string map {[ _ ] {}} $port]]
+        $bterm connect $input
+      }
     } else {
       $bterm disconnect
       set input [$bank_pin getNet]
@@ -237,7 +307,9 @@ if {$port_stages} {
     }
     set output [port_stage $port $input $clock_net]
     if {$side eq "in"} {
-      $bank_pin connect $output
+      # The RTL holds the bank's scan input low. An AND with scan_en beside the bank
+      # pin makes it so in functional mode, and passes the chain in shift mode.
+      $bank_pin connect [scan_gate [string map {[ _ ] {}} $port]_bank_gate $output {*}[outside_pin $bank_pin]]
     } else {
       $bterm connect $output
     }

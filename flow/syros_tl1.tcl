@@ -109,3 +109,4 @@ set scan_chain_count 24
 set scan_chain_limit 300
 set scan_strip_height 5.4
 set scan_port_stage SDFHx1_ASAP7_75t_L
+set scan_bank_gate AND2x2_ASAP7_75t_L

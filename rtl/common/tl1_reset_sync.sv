@@ -20,7 +20,23 @@ module tl1_reset_sync (
     end
   end
 
-  // test mode takes the raw reset, so the scan chains control every reset
-  assign reset_n = scan_mode ? raw_reset_n : sync_reset_n;
+  logic functional_mode;
+
+  // Test mode takes the raw reset, so the scan chains control every reset. The select
+  // is built from kit cells: an AND-OR of the two terms alone, without the consensus
+  // term (raw_reset_n AND sync_reset_n) that synthesis may add to a plain mux, so that
+  // with scan_mode held low the raw reset reaches only the two flops above.
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_reset_select (
+    .A1 (scan_mode),
+    .A2 (raw_reset_n),
+    .B1 (functional_mode),
+    .B2 (sync_reset_n),
+    .Y  (reset_n)
+  );
 
 endmodule

@@ -237,16 +237,18 @@ module syros_tl1 #(
   assign csr_rdata = read_data & {32{csr_sync_reset_n}};
   assign unused_csr_wdata = ^csr_wdata[31:7];
 
-  // scan ports, stitched in the layout
+  // Scan ports, stitched in the layout. The banks' scan inputs are low here, as in
+  // functional mode after layout, where each reaches its bank through a gate that
+  // scan_en opens; all scan inputs are read only by the layout's chains.
   assign scan_out = {bank_scan_out, {TOP_SCAN_CHAINS{1'b0}}};
-  assign unused_top_scan_in = ^scan_in[TOP_SCAN_CHAINS-1:0];
+  assign unused_top_scan_in = ^scan_in;
 
   // bank partitions
   tl1_bank u_bank0 (
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*0 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*0 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[0]),
     .lk_slot       (lk_slot[SLOT_BITS*0 +: SLOT_BITS]),
@@ -285,7 +287,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*1 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*1 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[1]),
     .lk_slot       (lk_slot[SLOT_BITS*1 +: SLOT_BITS]),
@@ -324,7 +326,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*2 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*2 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[2]),
     .lk_slot       (lk_slot[SLOT_BITS*2 +: SLOT_BITS]),
@@ -363,7 +365,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*3 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*3 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[3]),
     .lk_slot       (lk_slot[SLOT_BITS*3 +: SLOT_BITS]),
@@ -402,7 +404,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*4 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*4 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[4]),
     .lk_slot       (lk_slot[SLOT_BITS*4 +: SLOT_BITS]),
@@ -441,7 +443,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*5 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*5 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[5]),
     .lk_slot       (lk_slot[SLOT_BITS*5 +: SLOT_BITS]),
@@ -480,7 +482,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*6 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*6 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[6]),
     .lk_slot       (lk_slot[SLOT_BITS*6 +: SLOT_BITS]),
@@ -519,7 +521,7 @@ module syros_tl1 #(
     .clk_tex       (clk_tex),
     .rst_tex_n     (bank_reset_n[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS+BANK_SCAN_CHAINS*7 +: BANK_SCAN_CHAINS]),
+    .scan_in       ({BANK_SCAN_CHAINS{1'b0}}),
     .scan_out      (bank_scan_out[BANK_SCAN_CHAINS*7 +: BANK_SCAN_CHAINS]),
     .lk_valid      (lk_valid[7]),
     .lk_slot       (lk_slot[SLOT_BITS*7 +: SLOT_BITS]),
