@@ -1,15 +1,24 @@
-# Checks run on every landing, included by the Makefile
+# Checks of every landing, included by the Makefile. The test command runs them with
+# make -j 3: the top's function checks, the bank's, and the layout through placement
+# run side by side.
 
 SIGNOFF_CI = $(BUILD)/signoff
-FUNCTION_CHECKS = lock,design,bench
+FUNCTION_CHECKS = lock,design,bench,coverage
 TOP_FUNCTION_CHECKS = $(FUNCTION_CHECKS),mutants
+# The mutants' simulations share the machine with placement, which takes THREADS.
+MUTANT_JOBS ?= 6
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-function-top ci-function-bank ci-flow ci-early
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-cases check-own check-own-cases
 
-# bench on the RTL at both levels, and mutants drawn over all modules at the top
-ci-function:
-	signoff run signoff/syros_tl1.toml --only $(TOP_FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci-syros_tl1
+# bench and coverage on the RTL at both levels, and mutants drawn over all modules at
+# the top
+ci-function: ci-function-top ci-function-bank
+
+ci-function-top:
+	signoff run signoff/syros_tl1.toml --only $(TOP_FUNCTION_CHECKS) -j $(MUTANT_JOBS) --out $(SIGNOFF_CI)/ci-syros_tl1
+
+ci-function-bank:
 	signoff run signoff/tl1_bank.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/ci-tl1_bank
 
 # the bank through placement, proved equal to its RTL, and the top through placement
