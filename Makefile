@@ -173,6 +173,8 @@ include ci.mk
 # the project's own checks follow on the final netlists. Every step runs, and the
 # verdict comes at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew
 
 .PHONY: signoff signoff-build signoff-bank signoff-top
@@ -193,10 +195,10 @@ signoff-build:
 	$(MAKE) --no-print-directory top-gds
 
 signoff-bank:
-	signoff run signoff/tl1_bank.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/tl1_bank
+	signoff run signoff/tl1_bank.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tl1_bank
 
 signoff-top:
-	signoff run signoff/syros_tl1.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/syros_tl1
+	signoff run signoff/syros_tl1.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/syros_tl1
 
 # protocol models, outside CI
 include model/murphi/model.mk
