@@ -220,7 +220,10 @@ line is fetched again. A register field names one bank and arms a parity flip of
 that bank's next tag write. This lets tests reach the path.
 
 The victim is chosen among the ways of the set that are not pending, an invalid way
-first and otherwise by tree pseudo-LRU (3 bits per set, in flops).
+first (the lowest) and otherwise by tree pseudo-LRU (3 bits per set, in flops). The
+tree's root chooses between ways 0 and 1 and ways 2 and 3, and every hit and every
+allocation turns each node on its path away from the way it used. For example, after four
+misses fill an empty set in ways 0 to 3, a fifth line replaces the line of way 0.
 
 
 Misses, fills and replays
@@ -373,8 +376,12 @@ be taken by the extra lookup of a multi-lookup quad or by a backlog in the FIFO,
 bank keeps requesting until its work is done. A quad with no texel in a bank also leaves
 that bank a free cycle, and banks use those without asking.
 
-As an example, a miss of bank 3 during a full-rate hit stream costs the intake one bubble
-for the fill write and one for each waiting slot's replay. In a stream of hits no bubble
+The request stays high until the bank has used its free cycle, and the hub goes on giving
+a bubble every other cycle until it sees the request fall. Those later free cycles serve
+the bank's next waiting work, if there is any, and are lost otherwise. As an example, a
+miss of bank 3 with one waiting slot, at the head of a full-rate stream of hits in every
+bank, costs the intake five cycles: the first bubble serves the fill write, the second the
+replay, and three more are given before the request falls. In a stream of hits no bubble
 is ever requested, and intake stays at one quad per cycle.
 
 

@@ -13,6 +13,8 @@ module tb_syros_tl1;
   localparam int STALL_LIMIT = 4000;
   localparam int PARKED_FOLLOWERS = 60;
   localparam int REQUEST_SPAN = 60;
+  localparam int MISS_STREAM = 120;
+  localparam int MISS_BUBBLES = 5;
   localparam realtime DRIVE_DELAY = 0.05;
 
   // register map
@@ -1201,6 +1203,34 @@ module tb_syros_tl1;
       end
     end
 
+    // One missed lookup in each bank in turn, at the head of a full-rate stream of hits in
+    // every bank, so that the bank has no free cycle but the bubbles it asks for. The fill
+    // write and the one replay cost the intake five cycles, however long the stream.
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 30;
+    for (int target = 0; target < BANKS; target++) begin
+      longint first;
+      wait_drained();
+      for (int index = 0; index < BANKS; index++) begin
+        by_bank[index] = hot_line(index);
+      end
+      by_bank[target] = fill_line(target);
+      offers.push_back(spread_quad(by_bank, 8'hff));
+      repeat (MISS_STREAM) begin
+        offers.push_back(hit_quad(8'hff));
+      end
+      wait_offers(MISS_STREAM);
+      first = last_accepted_at;
+      wait_offers(0);
+      $display("miss in bank %0d under %0d quads in every bank: taken in %0d cycles", target, MISS_STREAM,
+               last_accepted_at - first);
+      if (last_accepted_at - first > MISS_STREAM + MISS_BUBBLES) begin
+        fail($sformatf("a miss in bank %0d under %0d quads in every bank cost the intake %0d cycles", target,
+                       MISS_STREAM, last_accepted_at - first - MISS_STREAM));
+      end
+      hot[target].push_back(by_bank[target]);
+    end
+
     check_registers();
     if (u_l2.interleaved == 0) begin
       fail("L2 never interleaved the beats of two lines");
@@ -1404,6 +1434,26 @@ module tb_syros_tl1;
     end
     wait_drained();
 
+    // Bank 0 takes a new line and joins a line still pending from one of the last eight
+    // quads, in one slot. The join waits in the parking queue for the slot's records, so
+    // every miss entry takes joins and the queue's places are used in turn.
+    chosen.delete();
+    for (int count = 0; count < 40; count++) begin
+      line = fresh_line(0, 16 + count);
+      build_start();
+      build_lookup(line, random.range(1, 2));
+      if (chosen.size() > 0) begin
+        build_lookup(chosen[random.below(chosen.size())], random.range(1, 2));
+      end
+      build_hits(8'b0000_0001);
+      offers.push_back(build_finish());
+      chosen.push_back(line);
+      if (chosen.size() > 8) begin
+        void'(chosen.pop_front());
+      end
+    end
+    wait_drained();
+
     // a column walk: every line in one set of bank 5, so all four ways pend
     for (int count = 0; count < 10; count++) begin
       build_start();
@@ -1465,8 +1515,88 @@ module tb_syros_tl1;
     end
     wait_drained();
 
+    // victim order in an empty set of every bank
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 40;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      victim_order(bank, 8);
+      victim_after_join(bank, 9);
+    end
+
     parked_intake();
     check_registers();
+  endtask
+
+  // one lookup of the line, in a quad of hits elsewhere, and whether it went to L2
+  task automatic lone_lookup(line_t line, bit expect_miss);
+    line_t      by_bank [BANKS];
+    logic [7:0] banks;
+    longint     requests_before;
+    int         bank;
+    bank = bank_of(line);
+    banks = some_banks(4, 8);
+    banks[bank] = 1'b1;
+    for (int index = 0; index < BANKS; index++) begin
+      by_bank[index] = hot_line(index);
+    end
+    by_bank[bank] = line;
+    requests_before = u_l2.requests;
+    offers.push_back(spread_quad(by_bank, banks));
+    wait_drained();
+    if ((u_l2.requests != requests_before) != expect_miss) begin
+      fail($sformatf("line %h of bank %0d %s", line, bank, expect_miss ? "hit, but its way was the victim"
+                                                                   : "missed, but its way was not the victim"));
+    end
+  endtask
+
+  // Four misses fill the set's ways 0 to 3 in order, so the tree points at way 0, and a
+  // fifth line must replace the first.
+  task automatic victim_order(int bank, int set);
+    line_t lines [5];
+    for (int index = 0; index < 5; index++) begin
+      lines[index] = fresh_line(bank, set);
+    end
+    for (int index = 0; index < 5; index++) begin
+      lone_lookup(lines[index], 1'b1);
+    end
+    for (int index = 1; index < 4; index++) begin
+      lone_lookup(lines[index], 1'b0);
+    end
+    lone_lookup(lines[0], 1'b1);
+  endtask
+
+  // A lookup that joins a pending line leaves the tree as it is. After the fifth line
+  // replaces way 0, the tree points at way 2, and a sixth line must replace the third.
+  task automatic victim_after_join(int bank, int set);
+    line_t      lines [6];
+    line_t      by_bank [BANKS];
+    logic [7:0] banks;
+    longint     requests_before;
+    for (int index = 0; index < 6; index++) begin
+      lines[index] = fresh_line(bank, set);
+    end
+    for (int index = 0; index < 4; index++) begin
+      lone_lookup(lines[index], 1'b1);
+    end
+    requests_before = u_l2.requests;
+    for (int copy = 0; copy < 2; copy++) begin
+      banks = some_banks(4, 8);
+      banks[bank] = 1'b1;
+      for (int index = 0; index < BANKS; index++) begin
+        by_bank[index] = hot_line(index);
+      end
+      by_bank[bank] = lines[4];
+      offers.push_back(spread_quad(by_bank, banks));
+    end
+    wait_drained();
+    if (u_l2.requests - requests_before != 1) begin
+      fail($sformatf("two quads on one missed line of bank %0d sent %0d requests", bank, u_l2.requests - requests_before));
+    end
+    lone_lookup(lines[5], 1'b1);
+    lone_lookup(lines[1], 1'b0);
+    lone_lookup(lines[3], 1'b0);
+    lone_lookup(lines[4], 1'b0);
+    lone_lookup(lines[2], 1'b1);
   endtask
 
   // All sixteen texels of one cold line: the first lookup allocates and takes the records,
