@@ -1,6 +1,8 @@
 """Stream a routed DEF to GDS with the cells' own layouts, kept as instances."""
 
 import argparse
+import itertools
+import os
 import re
 import sys
 
@@ -18,6 +20,23 @@ def main():
     parser.add_argument("--empty", default="", help="cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # KLayout takes relative LEF paths from the DEF's folder and skips, with a warning
+    # only, a LEF that it does not find there. A block without its LEF is then placed
+    # without the offset that its orientation needs.
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    macros = set()
+    for path in args.lef:
+        if not os.path.isfile(path):
+            print(f"no LEF file {path}", file=sys.stderr)
+            return 1
+        with open(path) as lef:
+            macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    for entry in args.block:
+        name = entry.partition("=")[0]
+        if name not in macros:
+            print(f"no LEF describes the block {name}", file=sys.stderr)
+            return 1
 
     # The LEF files are given by full path, because the technology file finds its own
     # relative to the DEF and would lose the vias of a DEF that lies elsewhere.
@@ -85,6 +104,14 @@ def main():
                 array.cell_index = copies[instance.cell_index]
                 cell.insert(array)
         print(f"{name}: layout of {len(copies)} cells from {path}")
+
+    # Placed blocks must not overlap, which a wrong orientation offset would show.
+    blocks = {entry.partition("=")[0] for entry in args.block}
+    boxes = [instance.bbox() for instance in top.each_inst() if instance.cell.name in blocks]
+    for first, second in itertools.combinations(boxes, 2):
+        if first.overlaps(second):
+            print(f"blocks overlap in the GDS at {first} and {second}", file=sys.stderr)
+            return 1
 
     # Only the design's own tree goes out, without the rest of the libraries.
     result = db.Layout()
