@@ -1,4 +1,4 @@
-# Picture of the placed top
+# Picture of the top
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,6 +8,9 @@ foreach flavor {L SL R} {
 read_lef $::env(BLOCK_VIEW_DIR)/tl1_bank.lef
 read_def $::env(PICTURE_DEF)
 
+# signal wires only where asked, for a routed layout
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+
 # banks, cells and pins, without wires
 set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
@@ -16,6 +19,6 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
 save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $wires] \
   -display_option {Nets/Clock false} \
   $::env(PICTURE_OUT)
