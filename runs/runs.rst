@@ -7,19 +7,21 @@ the worst hold slack at the fast corner where it was measured. Overflow is globa
 routing overflow and DRC the router's violation count; a dash means that the run did
 not reach that stage. Area is the core area, with utilization in brackets.
 
-=====  ========  ==========  ==============  ========  =======  =========  ========  =====  =====================
-Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overflow  DRC    Area (um2)
-=====  ========  ==========  ==============  ========  =======  =========  ========  =====  =====================
-001    d97bd7d   both        synthesis       see 001   see 001  -          -         -      -
-002    6da40e9   tl1_bank    placement       +69.7     0        -5.2 (1)   -         -      18,616 (54.9%)
-003    e8cac34   tl1_bank    placement       +47.1     0        -          -         -      18,664 (54.6%)
-003    e8cac34   syros_tl1   placement       -466.6    (2)      -          -         -      die 215,595
-004    e1249fb   tl1_bank    sign-off        +51.1     0        +4.8       0 (3)     0      18,633 (57%)
-005    7c8d740   tl1_bank    routing         +31.8     0        +4.4       -         0      19,166 (55%)
-005    7c8d740   syros_tl1   placement       +36.3     0        -          -         -      die 221,212
-006    9347aff   tl1_bank    sign-off        +51.1     0        +4.8       0         0      -
-006    9347aff   syros_tl1   sign-off        -134.6    -        +3.2       0 (3)     0      die 221,212
-=====  ========  ==========  ==============  ========  =======  =========  ========  =====  =====================
+=====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
+Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overflow   DRC    Area (um2)
+=====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
+001    d97bd7d   both        synthesis       see 001   see 001  -          -          -      -
+002    6da40e9   tl1_bank    placement       +69.7     0        -5.2 (1)   -          -      18,616 (54.9%)
+003    e8cac34   tl1_bank    placement       +47.1     0        -          -          -      18,664 (54.6%)
+003    e8cac34   syros_tl1   placement       -466.6    (2)      -          -          -      die 215,595
+004    e1249fb   tl1_bank    sign-off        +51.1     0        +4.8       0 (3)      0      18,633 (57%)
+005    7c8d740   tl1_bank    routing         +31.8     0        +4.4       -          0      19,166 (55%)
+005    7c8d740   syros_tl1   placement       +36.3     0        -          -          -      die 221,212
+006    9347aff   tl1_bank    sign-off        +51.1     0        +4.8       0          0      -
+006    9347aff   syros_tl1   sign-off        -134.6    -        +3.2       0 (3)      0      die 221,212
+007    643939c   tl1_bank    sign-off        +32.5     0        +4.8       72 (5)     0      19,166 (58.6%)
+007    643939c   syros_tl1   sign-off        +2.5      0        +6.2       3,608 (5)  (4)    218,984 (77.7%)
+=====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
 ideal clocks.
@@ -29,3 +31,11 @@ paths with a half-period input delay fail. Run 003 gives the causes.
 
 (3) No edge over the real track capacity; 8 to 22 edges one track over the capacity
 left after the router's reserve.
+
+(4) The router left no violation. The sign-off DRC run failed on a GDS with misplaced
+banks; see run 007.
+
+(5) Tracks over the capacity left after the router's reserve, at the last global
+route: on 70 edges of the bank, none short of real tracks, and on 3,074 edges of the
+top, 45 of them short of real tracks. Detailed routing left no violation at either
+level.
