@@ -39,12 +39,17 @@ What failed:
   u_bank1 (tl1_bank) is not at its place in the GDS, ...". The GDS merge found no LEF for
   the bank, because KLayout took the relative path from the DEF's folder, and placed
   every mirrored or rotated bank without its orientation offset. The DRC deck then saw
-  overlapping banks (6.8 million markers). Fixed in commit 56fc783, and both checks were
-  run again on the rebuilt GDS (below).
+  overlapping banks (6.8 million markers). Fixed in commit 56fc783. On the GDS rebuilt
+  with that fix from the same database, ``signoff run --only lvs,drc`` passed both
+  ("lvs 7 of 7 items passed", "drc 3 of 3 items passed", 35 minutes).
 * ``syros_tl1:ir``: "drop/VDD: 2.7761 % (at most 2), 19.4 mV at u_bank3 (280.608,
   325.569)", VSS 2.64% at ``u_bank2``. The worst drop lies over the top row of banks,
-  farthest from the supply pins, with 548 mW of the 563 mW in the banks. Not yet
-  addressed.
+  farthest from the supply pins, with 548 mW of the 563 mW in the banks. A scratch
+  build of the same sources with the M8 and M9 strap pitch halved (21.6 to 10.8 um,
+  twice the straps, 52 supply pin shapes a net in place of 26) read 1.78% on VDD and
+  1.62% on VSS with ``signoff run --only ir``. Its flow setup slack was +13.1 ps in place
+  of +20.0 ps, from a placement that the new grid moved, so the change waits for a
+  whole run.
 * ``syros_tl1:levels`` is open while the bank is open.
 * Flat timing (own script): -8.5 ps of setup at SS in functional mode, 14 endpoints and
   -43.3 ps in total, all from ``quad_line`` inputs to the split's ready flops. The top
