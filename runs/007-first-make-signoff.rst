@@ -56,7 +56,7 @@ What failed:
   alone meets +2.5 ps on these paths. The flat run takes the input budget's reference
   register at the mean clock arrival of all 62,927 registers, banks included (510.6 ps),
   where the top's own run counts only its 7,423 registers (491.7 ps), so the input
-  budget starts 11 ps later. Paths across the banks' pins meet with at least +124.9 ps of
+  budget starts about 19 ps later. Paths across the banks' pins meet with at least +124.9 ps of
   setup and +6.4 ps of hold. Hold across the hierarchy is +4.4 ps at FF.
 
 The floorplan, scan shift, four-state reset, Vt share and port skew checks passed at
