@@ -47,9 +47,10 @@ What failed:
   farthest from the supply pins, with 548 mW of the 563 mW in the banks. A scratch
   build of the same sources with the M8 and M9 strap pitch halved (21.6 to 10.8 um,
   twice the straps, 52 supply pin shapes a net in place of 26) read 1.78% on VDD and
-  1.62% on VSS with ``signoff run --only ir``. Its flow setup slack was +13.1 ps in place
-  of +20.0 ps, from a placement that the new grid moved, so the change waits for a
-  whole run.
+  1.62% on VSS with ``signoff run --only ir``. The new grid moved the placement, and
+  ``--only slack`` on that build gave "setup/func/SS: -0.008837 ns, quad_line[460] to
+  u_split.ready_pairs[12]; 5 of 16835 endpoints miss", against +2.5 ps in this run. The
+  grid change is not committed, and waits for more margin on the intake path.
 * ``syros_tl1:levels`` is open while the bank is open.
 * Flat timing (own script): -8.5 ps of setup at SS in functional mode, 14 endpoints and
   -43.3 ps in total, all from ``quad_line`` inputs to the split's ready flops. The top
