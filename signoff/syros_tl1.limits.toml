@@ -97,3 +97,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 8
+
+# outline at RTL freeze, 561.168 x 394.200 um: eight banks, 12 um channels and the hub
+[[goal]]
+figure = "die_area_um2"
+max = 222300

@@ -28,3 +28,8 @@ name = ["clk_tex"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze, 172.368 x 116.640 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20200
