@@ -1,4 +1,4 @@
-# Repair settings of the top from the clock tree on
+# Repair settings of the top from detailed placement on
 #
 # The layout tool's repairs would also buffer every wire over the banks against
 # crosstalk that no limit of ours asks for: about 10,000 buffers on the top's global

@@ -16,6 +16,9 @@ PNR_CTS_ARGS = -max_skew 25 -max_slew 60
 # Layer ranges of single nets, which OpenROAD sets only for the whole design
 PNR_NET_LAYERS = tools/net_layers.tcl
 
+# wire estimates of the top's back end that follow extraction
+PNR_ESTIMATES = tools/estimates.tcl
+
 # repair settings of the top's back end, and its repair after detailed routing
 PNR_TOP_REPAIR = tools/repair_settings.tcl
 PNR_ROUTED_REPAIR = tools/routed_repair.tcl

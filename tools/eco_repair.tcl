@@ -1,0 +1,12 @@
+# Repairs of a timing ECO round, sourced by eco/round.tcl
+#
+# The layout tool keeps the netlist's logic under -keep_logic, and its -sequence holds
+# setup repair to sizing, Vt swaps and buffering. Hold repair pads only the ends that
+# miss the margin. Without -hold_missed_only it buffers every end that is near it, which
+# took 875 buffers on run 007's bank at a 5 ps margin.
+set_opt_config -keep_sizing_vt 0 -keep_logic 1
+repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_corners setup
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+report_corners hold
