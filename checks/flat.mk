@@ -5,12 +5,19 @@ FLAT := $(BUILD)/flat
 FLAT_CASES := $(FLAT)/cases
 
 # timing view: $(1) top module, $(2) netlists, blocks first, $(3) parasitics as pairs of
-# a block module (. for the level itself) and its file, $(4) constraints, $(5) mode
+# a block module (. for the level itself) and its file, with % for the corner's process,
+# $(4) constraints, $(5) mode
 timing_view = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VIEW_TOP=$(1) VIEW_NETLISTS="$(2)" \
   VIEW_SPEF="$(3)" VIEW_SDC=$(4) VIEW_MODE=$(5)
 
-TOP_NETLISTS = $(BANK)/final.v $(TOP)/final.v
-TOP_PARASITICS = . $(TOP)/final.spef tl1_bank $(BANK)/final.spef
+# The views take the netlists and parasitics that sign-off extracted from each level's
+# final layout, so that the flat run times the same wires as each level's sign-off.
+BANK_SIGNED = $(SIGNOFF_OUT)/tl1_bank
+TOP_SIGNED = $(SIGNOFF_OUT)/syros_tl1
+BANK_NETLISTS = $(BANK_SIGNED)/layout/final.v
+BANK_PARASITICS = . $(BANK_SIGNED)/parasitics/%.spef
+TOP_NETLISTS = $(BANK_SIGNED)/layout/final.v $(TOP_SIGNED)/layout/final.v
+TOP_PARASITICS = . $(TOP_SIGNED)/parasitics/%.spef tl1_bank $(BANK_SIGNED)/parasitics/%.spef
 
 # $(1) log, then the check's command; the log keeps the reports and the last line
 # tells the verdict
@@ -32,7 +39,7 @@ check-flat-func check-flat-shift: check-flat-%: $(BANK)/10_final.odb $(TOP)/10_f
 check-skew: check-skew-bank check-skew-top
 
 check-skew-bank: $(BANK)/10_final.odb
-	$(call flat_run,$(FLAT)/skew_bank.log,$(call timing_view,tl1_bank,$(BANK)/final.v,. $(BANK)/final.spef,$(BANK_SDC),func) \
+	$(call flat_run,$(FLAT)/skew_bank.log,$(call timing_view,tl1_bank,$(BANK_NETLISTS),$(BANK_PARASITICS),$(BANK_SDC),func) \
 	  $(STA_RUN) checks/port_skew.tcl)
 
 check-skew-top: $(BANK)/10_final.odb $(TOP)/10_final.odb
@@ -58,5 +65,5 @@ check-flat-cases: $(BANK)/10_final.odb $(TOP)/10_final.odb
 
 check-skew-cases: $(BANK)/10_final.odb $(TOP)/10_final.odb
 	@for case in tests/cases/skew_top_netlist_*.sed; do \
-	  $(call flat_case,$$case,$(TOP)/final.v,$(call timing_view,syros_tl1,$(BANK)/final.v $$folder/final.v,$(TOP_PARASITICS),$(TOP_SDC),func) $(STA_RUN) checks/port_skew.tcl); \
+	  $(call flat_case,$$case,$(TOP_SIGNED)/layout/final.v,$(call timing_view,syros_tl1,$(BANK_NETLISTS) $$folder/final.v,$(TOP_PARASITICS),$(TOP_SDC),func) $(STA_RUN) checks/port_skew.tcl); \
 	done

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 # the gate that opens a bank's scan input in shift mode
 SCAN_GATE = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")

@@ -16,9 +16,17 @@ foreach name {VIEW_TOP VIEW_NETLISTS VIEW_SPEF VIEW_SDC VIEW_MODE} {
     give_up "$name is not set"
   }
 }
+# A parasitics file named with % is read once for each corner, with the corner's
+# process in its place.
+set corner_process {slow SS fast FF}
+proc corner_file {file corner} {
+  string map [list % [dict get $::corner_process $corner]] $file
+}
 foreach file [concat $::env(VIEW_NETLISTS) $::env(VIEW_SDC) [lmap {path file} $::env(VIEW_SPEF) { set file }]] {
-  if {![file readable $file]} {
-    give_up "cannot read $file"
+  foreach corner {slow fast} {
+    if {![file readable [corner_file $file $corner]]} {
+      give_up "cannot read [corner_file $file $corner]"
+    }
   }
 }
 
@@ -57,7 +65,13 @@ link_design -hier $::env(VIEW_TOP)
 set spef_count 0
 foreach {path file} $::env(VIEW_SPEF) {
   if {$path eq "."} {
-    read_spef $file
+    if {[string first % $file] >= 0} {
+      foreach corner $corners {
+        read_spef -corner $corner [corner_file $file $corner]
+      }
+    } else {
+      read_spef $file
+    }
     incr spef_count
   } else {
     # The link gives each further copy of a block a module name of its own, the block's
@@ -71,7 +85,13 @@ foreach {path file} $::env(VIEW_SPEF) {
       give_up "no instance of $path for $file"
     }
     foreach instance $instances {
-      read_spef -path [get_full_name $instance] $file
+      if {[string first % $file] >= 0} {
+        foreach corner $corners {
+          read_spef -corner $corner -path [get_full_name $instance] [corner_file $file $corner]
+        }
+      } else {
+        read_spef -path [get_full_name $instance] $file
+      }
       incr spef_count
     }
   }

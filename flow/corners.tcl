@@ -52,6 +52,11 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
+# the layout tool's wire estimates of a level, where it sets any
+if {[info exists ::env(FLOW_ESTIMATES)] && $::env(FLOW_ESTIMATES) ne ""} {
+  source $::env(FLOW_ESTIMATES)
+}
+
 # the layout tool's own repair settings of a level, where it has any
 if {[info exists ::env(FLOW_REPAIR_SETTINGS)] && $::env(FLOW_REPAIR_SETTINGS) ne ""} {
   source $::env(FLOW_REPAIR_SETTINGS)

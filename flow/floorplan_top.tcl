@@ -235,8 +235,28 @@ lassign [bank_box u_bank2] - north_bottom - -
 set_io_pin_constraint -pin_names [get_ports $l2_ports] -region left:$south_top-$north_bottom
 set west_closed [list left:0-$south_top left:$west_bottom-$west_top left:$north_bottom-$die_height]
 
-# register port, clocks, resets and scan on the east edge
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+# Register port, clocks, resets and scan on the east edge. Each bank chain's ports stand
+# near the channel through which its wires reach the bank's scan pins: the north-east
+# channel for the banks whose pins face it or lie north of the hub, the south-east
+# channel for the others. Left to the pin placer, all scan inputs stood in the die's
+# north-east corner, and the wires of every bank crowded the north-east channel.
+set bank_scan_chains [llength [lsearch -all -regexp [lmap mterm [[[$block findInst u_bank0] getMaster] getMTerms] { $mterm getName }] {^scan_in\[}]]
+set scan_groups {}
+foreach {banks south north} [list $north_scan_banks u_bank5 u_bank4 $south_scan_banks u_bank6 u_bank5] {
+  set ports {}
+  foreach name $banks {
+    regexp {(\d+)$} $name -> bank
+    for {set chain 0} {$chain < $bank_scan_chains} {incr chain} {
+      set index [expr {$scan_chain_count + $bank * $bank_scan_chains + $chain}]
+      lappend ports scan_in\[$index\] scan_out\[$index\]
+    }
+  }
+  set low [expr {[lindex [bank_box $south] 3] - $scan_port_reach}]
+  set high [expr {[lindex [bank_box $north] 1] + $scan_port_reach}]
+  set_io_pin_constraint -pin_names [get_ports $ports] -region right:$low-$high
+  lappend scan_groups {*}$ports
+}
+set_io_pin_constraint -pin_names [lmap port [get_ports $east_ports] { if {[get_name $port] in $scan_groups} continue; set port }] -region right:*
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   {*}[concat {*}[lmap region $west_closed { list -exclude $region }]]

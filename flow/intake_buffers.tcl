@@ -140,7 +140,7 @@ proc row_band {low high} {
 }
 
 # Each buffer goes to the free site nearest its pin's x over the rows of the band, so
-# that its wire stays straight, and every row further down costs 2 um.
+# that its wire stays straight, and every row further down costs intake_row_cost.
 proc fix_in_rows {buffers rows} {
   # what already stands in each row
   set taken [dict create]
@@ -162,7 +162,7 @@ proc fix_in_rows {buffers rows} {
     dict set taken $row [lsort -integer -index 0 [dict get $taken $row]]
     dict set next $row [[$row getBBox] xMin]
   }
-  set row_cost [expr {2 * $::dbu}]
+  set row_cost [expr {round($::intake_row_cost * $::dbu)}]
   foreach entry [lsort -integer -index 0 $buffers] {
     lassign $entry x buffer
     set width [[$buffer getMaster] getWidth]

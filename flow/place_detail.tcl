@@ -9,6 +9,11 @@ if {[info exists staging_repeater]} {
   source [file join [file dirname [info script]] staging_repeaters.tcl]
 }
 
+# the layout tool's own repair settings of a level, where it has any
+if {[info exists ::env(FLOW_REPAIR_SETTINGS)] && $::env(FLOW_REPAIR_SETTINGS) ne ""} {
+  source $::env(FLOW_REPAIR_SETTINGS)
+}
+
 # Every port gets a buffer of its own beside its pin, so that its load and drive are
 # the same in every placement of the level and later repairs keep it. Scan outputs
 # would otherwise come straight from the last flop of a chain, and some inputs would go

@@ -59,6 +59,12 @@ if {[info exists ::env(FLOW_ROUTED_REPAIR)] && $::env(FLOW_ROUTED_REPAIR) ne ""}
   }
 }
 
+# intake logic of the level in SLVT, judged on the extracted wires
+if {[info exists intake_slvt_target]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source [file join [file dirname [info script]] intake_vt.tcl]
+}
+
 write_db $::env(STAGE_OUT)
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

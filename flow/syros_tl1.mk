@@ -11,7 +11,8 @@ define top_stage
 	@echo "$(notdir $@): $(1)"
 	@start=$$(date +%s); \
 	FLOW_LEVEL=syros_tl1 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) \
-	BLOCK_VIEW_DIR=$(TOP_VIEWS) FLOW_NET_LAYERS=$(PNR_NET_LAYERS) STAGE_IN=$(2) STAGE_OUT=$@.new STAGE_DEF=$(TOP)/placed.def \
+	BLOCK_VIEW_DIR=$(TOP_VIEWS) FLOW_NET_LAYERS=$(PNR_NET_LAYERS) FLOW_REPAIR_SETTINGS=$(PNR_TOP_REPAIR) \
+	STAGE_IN=$(2) STAGE_OUT=$@.new STAGE_DEF=$(TOP)/placed.def \
 	STAGE_NETLIST=$(TOP)/placed.v $(PNR_RUN) $(1) > $(TOP)/logs/$(basename $(notdir $@)).log 2>&1 \
 	|| { tail -20 $(TOP)/logs/$(basename $(notdir $@)).log; exit 1; }; \
 	mv $@.new $@; \
@@ -39,7 +40,7 @@ $(TOP)/stitch.sum: $(TOP)/5_global.odb $(TOP_FLOW) $(TOP_SDC) flow/scan_stitch.t
 $(TOP)/6_stitch.odb: $(TOP)/stitch.sum
 	$(call top_stage,flow/scan_stitch.tcl,$(TOP)/5_global.odb)
 
-$(TOP)/place.sum: $(TOP)/6_stitch.odb $(TOP_FLOW) $(TOP_SDC) flow/place_detail.tcl flow/staging_repeaters.tcl FORCE ; $(checksum)
+$(TOP)/place.sum: $(TOP)/6_stitch.odb $(TOP_FLOW) $(TOP_SDC) flow/place_detail.tcl flow/staging_repeaters.tcl $(PNR_TOP_REPAIR) FORCE ; $(checksum)
 $(TOP)/7_placed.odb: $(TOP)/place.sum
 	$(call top_stage,flow/place_detail.tcl,$(TOP)/6_stitch.odb)
 
@@ -47,13 +48,13 @@ $(TOP)/7_placed.odb: $(TOP)/place.sum
 # bank views of both repair corners. The third argument tells whether the clock tree
 # stands in the checkpoint that it reads.
 TOP_CORNERS := slow fast
-TOP_BACKEND_FLOW := $(TOP_FLOW) flow/corners.tcl $(PNR_NET_LAYERS) $(PNR_TOP_REPAIR) $(PNR_ROUTED_REPAIR)
+TOP_BACKEND_FLOW := $(TOP_FLOW) flow/corners.tcl $(PNR_NET_LAYERS) $(PNR_ESTIMATES) $(PNR_TOP_REPAIR) $(PNR_ROUTED_REPAIR)
 
 define top_backend_stage
 	@echo "$(notdir $@): $(1)"
 	@start=$$(date +%s); \
 	FLOW_LEVEL=syros_tl1 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) \
-	BLOCK_VIEW_DIR=$(TOP_VIEWS) FLOW_NET_LAYERS=$(PNR_NET_LAYERS) FLOW_REPAIR_SETTINGS=$(PNR_TOP_REPAIR) FLOW_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
+	BLOCK_VIEW_DIR=$(TOP_VIEWS) FLOW_NET_LAYERS=$(PNR_NET_LAYERS) FLOW_ESTIMATES=$(PNR_ESTIMATES) FLOW_REPAIR_SETTINGS=$(PNR_TOP_REPAIR) FLOW_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
 	FLOW_CORNERS="$(TOP_CORNERS)" FLOW_CLOCK_TREE_BUILT=$(3) FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" \
 	STAGE_IN=$(2) STAGE_OUT=$@.new \
 	STAGE_DEF=$(TOP)/final.def STAGE_NETLIST=$(TOP)/final.v STAGE_SPEF=$(TOP)/final.spef \

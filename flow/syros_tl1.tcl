@@ -72,11 +72,11 @@ set m7_spacing 0.32
 set m7_pitch 10.8
 set m7_offset 2.0
 set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 21.6
+set m8_spacing 1.0
+set m8_pitch 5.4
+set m8_offset 4.0
 set m9_width 1.6
-set m9_spacing 1.6
-set m9_pitch 21.6
+set m9_spacing 1.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -96,8 +96,32 @@ set staging_repeater_reach 140
 set intake_pin_buffer BUFx16f_ASAP7_75t_L
 set intake_hub_buffer BUFx12f_ASAP7_75t_L
 
-# clock tree: buffers that bring each bank's registers to the mean of the top's
-set block_clock_buffer BUFx2_ASAP7_75t_L
+# Each intake buffer stands with its input under its own pin, one row further from the
+# bank where the row is taken, so that no two intake wires meet on neighbouring tracks.
+# A shift of one site costs as much as a row.
+set intake_row_cost 0.054
+
+# clock tree: buffers that bring each bank's registers to the mean of the top's, the
+# first of them tried first
+set block_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Intake capture flops with paths within intake_capture_span of the worst intake path
+# are brought to intake_capture_aim after the mean, where their hold at the fast corner
+# keeps intake_capture_hold.
+set intake_capture_aim 10
+set intake_capture_span 40
+set intake_capture_hold 30
+
+# Gates of the intake paths under this slack on the layout tool's extraction go to
+# SLVT after routing. Sign-off's extraction read the intake paths of run 009f up to 21 ps
+# later, so 50 ps here leaves some 28 ps there.
+set intake_slvt_target 50
+
+# The trunk runs some 400 um from the east edge to the west banks' clock pins. Left to
+# choose, the builder drove it with BUFx4 at 70 to 95 ps of slew, for a mean arrival of
+# 640 ps at the slow corner, so the tree takes strong buffers only. With them the mean
+# came to 460 to 600 ps over runs 009c to 009i.
+set clock_tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Routing: on the global routes the top's clock tree reads about 40 ps off its
 # extracted delays, so hold is repaired there only past 10 ps, and to the full
@@ -106,6 +130,12 @@ set global_hold_margin -10
 
 # scan
 set scan_chain_count 24
+
+# bank chain ports on the east edge, by the channel that leads to the bank, and how
+# far above and below the channel they may stand
+set north_scan_banks {u_bank2 u_bank3 u_bank4 u_bank5}
+set south_scan_banks {u_bank0 u_bank1 u_bank6 u_bank7}
+set scan_port_reach 50
 set scan_chain_limit 300
 set scan_strip_height 5.4
 set scan_port_stage SDFHx1_ASAP7_75t_L
