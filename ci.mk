@@ -6,7 +6,7 @@ SIGNOFF_CI = $(BUILD)/signoff
 FUNCTION_CHECKS = lock,design,bench,coverage
 TOP_FUNCTION_CHECKS = $(FUNCTION_CHECKS),mutants
 # The mutants' simulations share the machine with placement, which takes THREADS.
-MUTANT_JOBS ?= 6
+MUTANT_JOBS ?= 8
 
 .PHONY: ci ci-function ci-function-top ci-function-bank ci-flow ci-early
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-cases check-own check-own-cases

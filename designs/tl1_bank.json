@@ -29,50 +29,29 @@
     "sync": true
   },
   "bench": {
-    "top": "tb_syros_tl1",
+    "top": "tb_tl1_bank",
     "files": [
-      "rtl/top/syros_tl1.sv",
-      "rtl/top/tl1_csr.sv",
-      "rtl/top/tl1_csr_port.sv",
-      "rtl/top/tl1_csr_tex.sv",
-      "rtl/top/tl1_event_counter.sv",
-      "rtl/top/tl1_event_sum.sv",
-      "rtl/top/tl1_fill.sv",
-      "rtl/top/tl1_miss_arbiter.sv",
-      "rtl/top/tl1_reset.sv",
-      "rtl/top/tl1_scoreboard.sv",
-      "rtl/top/tl1_slot_tags.sv",
-      "rtl/top/tl1_split.sv",
-      "rtl/top/tl1_split_at_least.sv",
-      "rtl/top/tl1_split_compare.sv",
-      "rtl/top/tl1_split_engine.sv",
-      "rtl/top/tl1_split_group.sv",
-      "rtl/top/tl1_split_lookup.sv",
-      "rtl/top/tl1_split_rank.sv",
       "model/tl1_reference_pkg.sv",
       "tb/tl1_bench_pkg.sv",
-      "tb/tl1_l2_model.sv",
-      "tb/tl1_filter_model.sv",
-      "tb/tl1_csr_master.sv",
-      "tb/tb_syros_tl1.sv"
+      "tb/bank/tl1_bank_bench_pkg.sv",
+      "tb/bank/tb_tl1_bank.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_bank0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=fill_under_hits",
-      "+test=multi_lookup",
+      "+test=serial",
+      "+test=entries",
+      "+test=park_full",
+      "+test=park_sweep",
       "+test=pressure",
-      "+test=tex_reset",
-      "+test=tex_reset +seed=2",
-      "+test=csr_reset",
-      "+test=parity",
-      "+test=registers"
+      "+test=bubbles",
+      "+test=reset",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
