@@ -170,16 +170,17 @@ include ci.mk
 
 # Whole sign-off, outside CI. Both levels are built again from their sources to GDS,
 # the sign-off command runs whole on the bank and then on the top, one at a time, and
-# the project's own checks follow on the final netlists. Every step runs, and the
+# the project's own checks follow on the final netlists. The timing ECO is then made on
+# the base's routed databases and signed off the same way. Every step runs, and the
 # verdict comes at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew
+SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew signoff-eco
 
 .PHONY: signoff signoff-build signoff-bank signoff-top
 signoff:
-	rm -rf $(BANK) $(TOP) $(SIGNOFF_OUT)/tl1_bank $(SIGNOFF_OUT)/syros_tl1 $(BUILD)/checks $(BUILD)/flat
+	rm -rf $(BANK) $(TOP) $(SIGNOFF_OUT)/tl1_bank $(SIGNOFF_OUT)/syros_tl1 $(BUILD)/checks $(BUILD)/flat $(BUILD)/eco
 	$(MAKE) --no-print-directory signoff-build
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -211,3 +212,6 @@ include checks/flat.mk
 
 # the README picture
 include doc/doc.mk
+
+# timing ECO of both routed levels for the 1.12 GHz stepping
+include eco/eco.mk
