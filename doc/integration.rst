@@ -16,6 +16,21 @@ Clocks and resets
 asynchronous to it. Both enter on the east edge. Neither is divided or generated inside
 the block.
 
+The chip balances each clock to the block's insertion delay, the mean clock arrival at
+all of the block's registers, the banks' included. The port budgets in *Syros-TL1
+interface* count from the same mean. The top's own registers and each bank's share it
+within 5 ps at both corners:
+
+=============  ===========================  ==========  ==========
+Clock          Registers                    SS          FF
+=============  ===========================  ==========  ==========
+``clk_tex``    62,927 (7,423 in the top)    550.6 ps    355.2 ps
+``clk_csr``    53                           267.9 ps    163.0 ps
+=============  ===========================  ==========  ==========
+
+These are the figures of run 014 (flat timing of both levels on their sign-off
+parasitics).
+
 Both resets are active low, asserted asynchronously and released through a two-flop
 synchronizer inside the block. All other flops reset synchronously, and each clock must
 run while its reset is asserted:
@@ -137,9 +152,9 @@ Port            Width        Use
 ==============  ===========  ==============================================================
 ``scan_en``     1            shift enable, also opens the clock gates
 ``scan_mode``   1            test mode, replaces the reset synchronizers by the raw resets
-``scan_in``     200          chains 0 to 23 in the top, bank ``b`` at 24 + 22 ``b`` to
-                             45 + 22 ``b``
-``scan_out``    200          same numbering
+``scan_in``     232          chains 0 to 23 in the top, bank ``b`` at 24 + 26 ``b`` to
+                             49 + 26 ``b``
+``scan_out``    232          same numbering
 ==============  ===========  ==============================================================
 
 There are two modes. In the functional mode ``scan_en`` and ``scan_mode`` are 0. In the
@@ -158,9 +173,11 @@ output is inverted). Test patterns must be generated from the stitched netlist.
 Physical integration
 ====================
 
-The outline is a rectangle of 546.9 x 394.2 um (run 003 in the run records). The quad intake pins are on the north edge, staging
-on the south edge, the L2 links on the west edge, and register port, clocks, resets and
-scan on the east edge.
+The outline is a rectangle of 561.168 x 394.200 um, frozen with the RTL. The quad intake
+pins are on the north edge, staging on the south edge, the L2 links on the west edge, and
+register port, clocks, resets and scan on the east edge. On the east edge the chain ports
+of banks 2 to 5 stand between 205 and 317 um from the south edge and those of banks 0,
+1, 6 and 7 between 77 and 189 um.
 
 The 20 x 20 um keep-out for the multiprocessor's process monitor and thermal sensor is
 centered 40% of the width from the west edge and 35% of the height from the south edge.

@@ -21,7 +21,7 @@ Parameter               Value  Meaning
 ======================  =====  ==========================================================
 ``L2_REQUEST_CREDITS``  8      request credits the block holds after reset
 ``TOP_SCAN_CHAINS``     24     scan chains of the top level
-``BANK_SCAN_CHAINS``    22     scan chains per bank, equal to ``tl1_bank.SCAN_CHAINS``
+``BANK_SCAN_CHAINS``    26     scan chains per bank, equal to ``tl1_bank.SCAN_CHAINS``
 ======================  =====  ==========================================================
 
 Ports
@@ -346,8 +346,9 @@ add up the events of all eight banks (up to eight in one cycle).
   use) counts as a miss then, and not again when it re-enters. One that parks without an
   entry counts when it re-enters and completes, as a hit or as a miss.
 * PARITY_ERRORS counts tag reads of a way whose valid flop is set and whose word fails
-  parity. A bad word read by several lookups before its way is filled again is counted
-  each time.
+  parity. The read that finds the bad word also clears the way's valid flop, so later
+  lookups of the line miss and fetch it again, and the word is not counted a second
+  time. The bank bench does not test a second read of a bad word.
 
 Replays are not counted. Events reach the counters a few cycles after the compare stage,
 so a read or a clear can fall on either side of an event that is in flight.
@@ -368,8 +369,8 @@ Bits     Field                Description
 Bank partition ports
 ====================
 
-``tl1_bank`` has the parameters ``MISS_ENTRIES`` (default 28, 8 to 32 accepted) and
-``SCAN_CHAINS`` (default 22). The top instantiates it with no parameter override. All
+``tl1_bank`` has the parameters ``MISS_ENTRIES`` (default 20, 8 to 32 accepted) and
+``SCAN_CHAINS`` (default 26). The top instantiates it with no parameter override. All
 inputs are registered at the port inside the partition, and all outputs come straight
 from a register.
 

@@ -590,25 +590,117 @@ Power grid and IR drop
 ======================
 
 The partition's grid runs from the M1 rails to M6 straps, with M5 straps over the SRAMs'
-M4 supply pins, and its supply pins are its M6 straps. The top has M8 and M9 straps, and
-M7 straps over the partitions reach their M6 pins.
+M4 supply pins. Its supply pins are its M6 straps, 43 for each rail, 0.288 um wide and
+2.7 um apart, across its whole width. In the hub and the channels the top has its own
+rails and M5 and M6 straps. M7 straps run over the whole die and land on the partitions'
+M6 pins, and M8 and M9 straps bring the supply down from the top's pins, which are its
+M9 straps.
 
 Because the drops of the two levels add, the 3% static IR limit per rail is shared as 1%
 for the partition and 2% for the top. Sign-off computes static IR at the typical corner
-(0.7 V), where this is 7 mV and 14 mV. For SRAM power we take 6 mW per 256x128 and 1.5 mW
-per 64x28, 33 mW per bank and 264 mW for the eight.
+(0.7 V), where this is 7 mV and 14 mV. It feeds each rail along the whole length of its
+M9 pins and takes the kit's resistances: 0.38 ohm/sq on M6, 0.401 ohm/sq on M7 to M9,
+and 8.2 ohm a cut on V6 and V7 and 6.3 ohm a cut on V8.
+
+Load
+----
+
+In run 007 each bank drew 68.5 mW on the sign-off workload, 63.5 mW of it in its SRAMs,
+and the whole block 563.5 mW. A bank thus takes 97.8 mA from each rail, and the hub's own
+cells take only 15.8 mW. The analysis draws a hardened block's current at the middle of
+each of its supply pin shapes, all tied to one node. A bank's 97.8 mA therefore leaves the
+top's grid on the bank's centre line, and each M6 strap carries its share sideways from
+the nearest M7 straps to its middle. The top's grid is designed for this case. A bank
+that drew its current evenly along its straps would lose about 0.3 mV in them.
+
+Where run 007 lost its drop
+---------------------------
+
+Run 007's grid had M8 and M9 straps every 21.6 um and read 2.78% on VDD (19.4 mV at
+``u_bank3``) and 2.64% on VSS (18.5 mV at ``u_bank2``). Every bank read between 17.4 and
+19.4 mV, so the miss was not confined to the north row. We split each bank's drop by
+layer as the power lost in the grid over the bank divided by the bank's current. The
+parts add up to the drop that sign-off reports within 2%:
+
+========================  =====  =====  =====  =====  =====  =====  =====
+Bank, rail and grid       M6     V6     M7     V7     M8     V8     Drop
+========================  =====  =====  =====  =====  =====  =====  =====
+``u_bank3`` VDD, run 007  11.7   0.2    2.9    0.2    4.5    0.2    19.4
+``u_bank2`` VSS, run 007  11.5   0.2    3.2    0.2    3.4    0.2    18.5
+``u_bank1`` VDD, new      8.3    0.3    0.4    0.1    0.1    0.1    9.3
+``u_bank2`` VSS, new      7.9    0.3    0.4    0.1    0.1    0.1    9.0
+========================  =====  =====  =====  =====  =====  =====  =====
+
+All figures are in mV. The rows marked new are the sign-off IR check of the first layout
+built with the grid below (run 010).
+
+Most of run 007's drop lay in the banks' own M6 straps. The M7 pairs stand 10.8 um apart,
+so a centre line lies 3 to 8 um from the nearest strap of a rail on either side, and the
+M7 straps sagged between M8 rows 21.6 um apart, so the M6 straps near an M8 row took a
+larger share of the load. ``u_bank3`` and ``u_bank7`` were worst on VDD because no M9
+strap came within 8.7 um of their centre line, and their M8 rows carried up to 6.4 mA
+sideways. The intake wires over ``u_bank3`` draw no current of their own. What the intake
+corridor fixes is where the M7 straps stand.
+
+Design
+------
+
+The M7 straps keep their pattern of 0.544 um straps, the widest that the kit allows on M7,
+in pairs every 10.8 um, where the floorplan placed the intake pins between them. The
+intake wires over ``u_bank3`` and the staging wires of every column run on the M7 tracks
+between these straps, and every bank's centre line lies inside a staging corridor. An
+added M7 strap would stand at least 7.7 um from a centre line and would help little. The
+M6 share is then set by the existing straps, and the layers above are made dense enough to
+add little to it:
+
+* M8 straps 1.6 um wide every 5.4 um, 1.0 um apart (the wide-metal spacing), so that no
+  point of an M7 strap is more than 2.7 um from an M8 row.
+* M9 straps 1.6 um wide in pairs 1.0 um apart, centred over the M7 pairs at the M7 pitch.
+  Each M7 strap is then fed at every M8 row from a via stack whose M8 part is 0.87 um
+  long.
+* Full via arrays at every crossing: 4 x 7 cuts on V6 and 21 x 7 on V7 at a 0.078 um
+  cut pitch, and 14 x 14 on V8 at 0.114 um. The default arrays on V6 and V8 break the
+  via spacing rules.
+
+The estimates below are for one bank, with I = 97.8 mA, n = 43 M6 straps and a and b the
+distances from the centre line to the nearest M7 strap of the rail on either side. The
+worst case is VDD in the west column, with a = 5.8 um and b = 5.0 um. The M6 share is
+I r6 ab / (n (a + b)) with r6 = 1.32 ohm/um. The M7 share takes half the bank's current
+spread evenly over its 116.6 um height in each of the two nearest straps, with
+r7 = 0.737 ohm/um and a run of up to half the M8 pitch. It is an upper bound, since the
+tied load moves current toward the M8 rows. Each V6 array carries I / 2n. In each of the
+two straps the 21 M8 rows over a bank share I / 2, which gives 2.3 mA through each V7
+array, each M8 via stack (r8 = 0.25 ohm/um) and each V8 array.
+
+======  ====================  ===========  =============  ==========
+Layer   Straps or cuts        Budget (mV)  Estimate (mV)  Read (mV)
+======  ====================  ===========  =============  ==========
+M6      bank's own straps     9.0          8.1            8.3
+V6      4 x 7                 0.5          0.3            0.3
+M7      0.544 um, 10.8 um     2.0          1.1            0.4
+V7      21 x 7                0.5          0.1            0.1
+M8      1.6 um, 5.4 um        1.5          0.5            0.1
+V8      14 x 14               0.5          0.1            0.1
+total                         14.0 (2%)    10.2 (1.46%)   9.3 (1.33%)
+======  ====================  ===========  =============  ==========
+
+The read column is ``u_bank1`` on VDD, the worst point of the first layout with this grid
+(run 010).
+The same layout read 1.28% on VSS (9.0 mV at ``u_bank2``), and the top's own cells saw at
+most 2.9 mV. The grid stage stops if an M7 strap covers an intake pin or if a strap off
+the regular M7 pattern stands in a staging corridor. It also prints, for each bank, the
+distance from the centre line to the nearest M7 and M9 straps of each rail.
 
 
 Scan
 ====
 
 The design is full scan, with chains of at most 300 flops stitched after placement. The
-top has ``TOP_SCAN_CHAINS`` = 24 chain ports and each bank ``SCAN_CHAINS`` = 20, with one
-top-level port per bank chain, 184 chain ports in all. At 300 flops a chain, 24 chains
-hold 7,200 flops against about 6,300 in the top, and 20 chains hold 6,000 against about
-4,000 in a bank with 16 miss entries. Each entry adds about 100 flops (line, way, state
-and the 64-bit slot vector). With 32 entries a bank comes to about 5,600 flops, still
-within its chains. The reset synchronizer flops are off the chains.
+top has ``TOP_SCAN_CHAINS`` = 24 chain ports and each bank ``SCAN_CHAINS`` = 26, with one
+top-level port per bank chain, 232 chain ports in all. At 300 flops a chain, 24 chains
+hold 7,200 flops against about 7,000 in the top, and 26 chains hold 7,800 against about
+6,900 in a bank with 20 miss entries and its parking queue. The reset synchronizer flops
+are off the chains.
 
 
 Budgets

@@ -21,6 +21,12 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 006    9347aff   syros_tl1   sign-off        -134.6    -        +3.2       0 (3)      0      die 221,212
 007    643939c   tl1_bank    sign-off        +32.5     0        +4.8       72 (5)     0      19,166 (58.6%)
 007    643939c   syros_tl1   sign-off        +2.5      0        +6.2       3,608 (5)  (4)    218,984 (77.7%)
+008    (6)       tl1_bank    global route    +5.8 (7)  0        +7.1 (7)   17 (5)     -      19,166 (58.5%)
+009i   2959e97   syros_tl1   routing         +15.5     0        -          3,040      0      218,984 (8)
+010    d0b37f4   syros_tl1   IR only         -5.1      -        +8.9       -          0      218,984
+013    693fd28   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+013    693fd28   syros_tl1   sign-off        -         -        -          3,040      0      218,984 (9)
+014    4f3aeca   syros_tl1   sign-off        +38.4     0        +5.7       3,061      0      218,984 (77.6%) (10)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -38,4 +44,17 @@ banks; see run 007.
 (5) Tracks over the capacity left after the router's reserve, at the last global
 route: on 70 edges of the bank, none short of real tracks, and on 3,074 edges of the
 top, 45 of them short of real tracks. Detailed routing left no violation at either
-level.
+level. From run 008 on, the figure is the count of edges over that capacity after the
+first global route, on the bank in run 008 and on the top after it.
+
+(6) Built on a side branch that was not merged; the record gives the settings.
+
+(7) Estimated on the repaired global routes.
+
+(8) Timed at SS as sign-off does it, on OpenROAD's extraction of the final DEF, in a
+diagnosis script; run 009 gives the other layouts of the run.
+
+(9) Stopped by the machine's memory limit after 76 minutes, with the electrical check
+failed on five port buffers; see run 013.
+
+(10) SIGNOFF FAIL on one port buffer in the electrical check; see run 013.
