@@ -19,6 +19,35 @@ if {[info exists ::env(FLOW_REPAIR_SETTINGS)] && $::env(FLOW_REPAIR_SETTINGS) ne
 # would otherwise come straight from the last flop of a chain, and some inputs would go
 # straight into a gate. The buffers are LVT, as synthesis left the ports.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# The layout tool keeps a port buffer only while it stands alone behind its input: a
+# later repair that rebuilds the logic behind the buffer may hang new gates on the
+# port's own net and then drop the buffer (l2_fill_valid in run 014). Where a level
+# asks for it, each input's buffer and the net from the port to it are held as placed.
+if {[info exists hold_input_buffers] && $hold_input_buffers} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "input port buffers held: $held"
+}
 estimate_parasitics -placement
 
 # The scan enable reaches every flop and clock gate, so it gets its buffer tree here.

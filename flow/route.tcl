@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set_opt_config -keep_sizing_vt 1
 set logs [file dirname $::env(STAGE_OUT)]/logs
 set setup_margin 10
-set hold_margin 5
+set hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : 5}]
 set global_margin [expr {[info exists global_hold_margin] ? $global_hold_margin : $hold_margin}]
 
 # global route

@@ -127,6 +127,14 @@ set clock_tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L 
 # extracted delays, so hold is repaired there only past 10 ps, and to the full
 # margin once the wires are extracted.
 set global_hold_margin -10
+# After routing, hold is repaired to 12 ps on the layout tool's extraction. In run 015
+# sign-off read input paths at FF 4.5 ps below the repair's 5 ps, and the flat run,
+# with the banks' registers in the reference, 3 ps below sign-off: on l2_fill_data into
+# the fill beat flops, which their clock gate puts some 25 ps after the mean arrival.
+set routed_hold_margin 12
+
+# Each input's port buffer and port net are held from placement on (see place_detail).
+set hold_input_buffers 1
 
 # scan
 set scan_chain_count 24
