@@ -34,6 +34,25 @@ set_dont_touch [get_cells [dict keys $tree_cells]]
 set_dont_touch [get_nets $tree_nets]
 puts "eco: [dict size $tree_cells] clock tree cells and [llength $tree_nets] clock nets kept"
 
+# The base holds each input's buffer and port net so that no repair rebuilds the logic
+# behind a port. This repair keeps the logic and takes out no buffer, so the buffers
+# may be sized and swapped to another Vt here. Their nets stay held.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || ![$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend port_buffers $inst
+    }
+  }
+}
+puts "eco: [llength $port_buffers] input port buffers free for sizing"
+
 # masters and places of the start
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -136,6 +155,9 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   if {[$object isDoNotTouch] && [lsearch -exact $base_untouched $object] < 0} {
     $object setDoNotTouch 0
   }
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
 }
 
 # fill and final checks, as the base's finish stage
