@@ -20,6 +20,34 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrivals tree
 
+# A clock gate whose enable comes from an input port has that port's budget to its
+# enable, while the tree clocks it some 200 ps ahead of the registers that it gates and
+# the RVT cell needs 64 ps of setup at the slow corner. The gates whose enable paths
+# from those inputs have less than input_gate_slack at the slow corner take the SLVT
+# cell, whose setup is about 20 ps shorter.
+if {[info exists input_gate_ports]} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  set enables [get_pins [lmap gate $gates { string cat $gate /ENA }]]
+  set paths [find_timing_paths -from [get_ports $input_gate_ports] -to $enables -path_delay max -scenes slow \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set swapped {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack > $input_gate_slack} continue
+    set inst [[ord::get_db_block] findInst [get_full_name [[get_property $path endpoint] instance]]]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _SL]]
+    lappend swapped [format "%s %.1f ps" [$inst getName] $slack]
+  }
+  puts "input clock gates in SLVT: [llength $swapped] ([join $swapped {, }])"
+  estimate_parasitics -placement
+}
+
 # The builder balances a block by its latest register, as the longest clock path of
 # its view gives it, so the block's registers come out early against the mean of the
 # top's. Each block clock pin takes buffers in front of it, one at a time, each of the

@@ -105,6 +105,11 @@ set intake_row_cost 0.054
 # first of them tried first
 set block_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
+# Clock gates enabled from these inputs with less slack than this take the SLVT cell.
+# The timing ECO must later find 33 ps on these paths, which it can't on a clock gate.
+set input_gate_ports {quad_* l2_*}
+set input_gate_slack 60
+
 # Intake capture flops with paths within intake_capture_span of the worst intake path
 # are brought to intake_capture_aim after the mean, where their hold at the fast corner
 # keeps intake_capture_hold.
