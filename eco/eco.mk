@@ -27,9 +27,10 @@ ECO_MOVE_LIMIT := 10
 # clock gate enables 6 ps better and the staging outputs 31 ps worse, since it takes
 # the reference register of the port budgets on its early clock path. The bank's margin
 # covers the enables, and its target lets the outputs end near 3 ps at their strongest
-# cells. The top's margin also covers the flat run, which takes the reference of the
-# port budgets at the mean arrival of all registers, banks included, and so reads the
-# intake paths about 25 ps worse than the top alone.
+# cells. The top's target leaves room for the flat run, which takes the reference of
+# the port budgets at the mean arrival of all registers, banks included, and read the
+# worst path 4.4 ps below the top's own sign-off in run 014, and for the spread of the
+# clock tree from one base to the next.
 ECO_BANK_SETUP_MARGIN := 10
 ECO_BANK_SETUP_TARGET := 3
 ECO_TOP_SETUP_MARGIN := 40
