@@ -170,14 +170,13 @@ include ci.mk
 
 # Whole sign-off, outside CI. Both levels are built again from their sources to GDS,
 # the sign-off command runs whole on the bank and then on the top, one at a time, and
-# the project's own checks follow on the final netlists. Every step runs, and the
-# verdict comes at the end. The timing ECO of the 1.12 GHz stepping is made on the
-# base's routed databases by make signoff-eco afterwards (eco/eco.mk), which signs its
-# two levels off the same way; the base's sign-off does not wait for it.
+# the project's own checks follow on the final netlists. The timing ECO is then made on
+# the base's routed databases and signed off the same way (eco/eco.mk). Every step
+# runs, and the verdict comes at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew
+SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew signoff-eco
 
 .PHONY: signoff signoff-build signoff-bank signoff-top
 signoff:
