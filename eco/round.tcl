@@ -111,7 +111,12 @@ proc legalize_changes {} {
         if {[[ord::get_db] findMaster $twin] eq "NULL"} {
           set twin $master
         }
-        $inst swapMaster [[ord::get_db] findMaster $twin]
+        if {[[$inst getMaster] getName] ne $twin} {
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [[ord::get_db] findMaster $twin]
+          $inst setDoNotTouch $held
+        }
         $inst setOrient $orient
         $inst setLocation {*}$location
         $inst setPlacementStatus LOCKED
@@ -135,11 +140,13 @@ proc legalize_changes {} {
 # take their start size again, the repair runs once more around them.
 remove_fillers
 global_route -start_incremental
+tighten_input_hold
 source $::env(ECO_REPAIR)
 if {[legalize_changes] > 0} {
   source $::env(ECO_REPAIR)
   legalize_changes
 }
+restore_input_hold
 check_placement -verbose
 
 # routes of the changed nets
