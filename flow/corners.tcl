@@ -50,6 +50,21 @@ if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)]} {
 }
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+
+# Where a level sets input_hold_margin, its repairs judge hold from input_hold_ports
+# that much tighter, and reports read the constraints as they are again.
+proc tighten_input_hold {} {
+  global input_hold_margin input_hold_ports
+  if {[info exists input_hold_margin]} {
+    set_input_delay {*}$::texture_side -min [expr {-$input_hold_margin}] [get_ports $input_hold_ports]
+  }
+}
+proc restore_input_hold {} {
+  global input_hold_margin input_hold_ports
+  if {[info exists input_hold_margin]} {
+    set_input_delay {*}$::texture_side -min 0 [get_ports $input_hold_ports]
+  }
+}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # the layout tool's wire estimates of a level, where it sets any

@@ -197,7 +197,9 @@ set setup_margin 15
 set hold_margin 5
 repair_design
 repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
+tighten_input_hold
 repair_timing -hold -hold_margin $hold_margin
+restore_input_hold
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,9 @@ report_corners global
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
+tighten_input_hold
 repair_timing -hold -hold_margin $global_margin
+restore_input_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $logs/congestion_repaired.rpt
@@ -47,7 +49,9 @@ if {$violations > 0} {
 # repair on the extracted wires, where the level asks for it
 if {[info exists ::env(FLOW_ROUTED_REPAIR)] && $::env(FLOW_ROUTED_REPAIR) ne ""} {
   set routed_setup_margin 5
+  tighten_input_hold
   source $::env(FLOW_ROUTED_REPAIR)
+  restore_input_hold
   drt::check_drc -output_file $logs/route_drc.rpt
   set violations [marker_count $logs/route_drc.rpt]
   puts "router violations after repair: $violations"

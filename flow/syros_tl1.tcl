@@ -138,6 +138,12 @@ set global_hold_margin -10
 # the fill beat flops, which their clock gate puts some 25 ps after the mean arrival.
 set routed_hold_margin 12
 
+# Repairs judge hold from the L2 inputs 8 ps tighter. The flat run, whose port
+# reference takes the banks' registers in, read hold from l2_fill_data into the fill
+# beat flops at FF 13 ps below the routed repair's own view (run 018).
+set input_hold_ports {l2_req_credit l2_fill_valid l2_fill_beat l2_fill_id* l2_fill_data*}
+set input_hold_margin 8
+
 # Each input's port buffer and port net are held from placement on (see place_detail).
 set hold_input_buffers 1
 
