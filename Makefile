@@ -216,3 +216,6 @@ include doc/doc.mk
 
 # timing ECO of both routed levels for the 1.12 GHz stepping
 include eco/eco.mk
+
+# views of the top level for chip integration, of the base and of the ECO
+include flow/handoff.mk
