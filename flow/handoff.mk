@@ -11,7 +11,7 @@ HANDOFF_VIEWS := syros_tl1.gds syros_tl1.lef $(HANDOFF_LIBS) syros_tl1.v tl1_ban
   $(foreach corner,$(HANDOFF_CORNERS),syros_tl1_$(corner).spef tl1_bank_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),syros_tl1_$(mode).sdc) syros_tl1.odb tl1_bank.odb
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco check-handoff-cases
 
 # name, size in bytes and SHA-256 of every file in folder $(1)
 define handoff_manifest
@@ -98,3 +98,36 @@ handoff:
 handoff-eco: HANDOFF_WORK = $(HANDOFF)/work/eco
 handoff-eco:
 	$(call handoff_views,$(HANDOFF)/eco,$(ECO_TOP),$(ECO_BANK),$(ECO_BANK_VIEWS),$(ECO_TOP_SIGNED),$(ECO_BANK_SIGNED),$(ECO_TOP_SDC),TEX_PERIOD_PS=$(ECO_PERIOD),make signoff-eco)
+
+# Each case damages a copy of the base's hand-off, whose manifest is then written again,
+# and the check must fail on it. A case script damages the slow timing view. The copy
+# stands one folder below the case's, beside the check's log.
+HANDOFF_CASES := $(HANDOFF)/cases
+
+# The copy links the base's files. A damaged file is removed first and written anew,
+# so that the base's own stays as it is.
+define handoff_case_copy
+	name=$(1); folder=$(HANDOFF_CASES)/$$name; rm -rf $$folder; mkdir -p $$folder/views; \
+	cp -l $(HANDOFF)/base/* $$folder/views/; rm $$folder/views/MANIFEST
+endef
+
+check-handoff-cases:
+	@[ -s $(HANDOFF)/base/MANIFEST ] || { echo "$@: no hand-off in $(HANDOFF)/base; make handoff writes it"; exit 1; }
+	@for case in tests/cases/handoff_lib_*.sed; do \
+	  $(call handoff_case_copy,$$(basename $$case .sed)); \
+	  rm $$folder/views/syros_tl1_SS.lib; \
+	  sed -f $$case $(HANDOFF)/base/syros_tl1_SS.lib > $$folder/views/syros_tl1_SS.lib; \
+	  if cmp -s $(HANDOFF)/base/syros_tl1_SS.lib $$folder/views/syros_tl1_SS.lib; then \
+	    echo "$$name: the case changed nothing"; exit 1; \
+	  fi; \
+	  $(call handoff_manifest,$$folder/views); \
+	  $(call must_fail,$(call handoff_check,$$folder/views,$$name)); \
+	done
+	@$(call handoff_case_copy,handoff_missing_spef); \
+	rm $$folder/views/tl1_bank_TT.spef; \
+	$(call handoff_manifest,$$folder/views); \
+	$(call must_fail,$(call handoff_check,$$folder/views,$$name))
+	@$(call handoff_case_copy,handoff_empty_sdc); \
+	rm $$folder/views/syros_tl1_shift.sdc; touch $$folder/views/syros_tl1_shift.sdc; \
+	$(call handoff_manifest,$$folder/views); \
+	$(call must_fail,$(call handoff_check,$$folder/views,$$name))

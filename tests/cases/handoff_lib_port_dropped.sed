@@ -1,0 +1,2 @@
+# The slow timing view loses the register port's acknowledge.
+/^    pin("csr_ack") {$/,/^    }$/d
