@@ -191,18 +191,28 @@ partition and 2% for the top. The chip's grid must be budgeted on top of that.
 Hand-off views
 ==============
 
-The Makefile builds, for each of the two databases:
+``make handoff`` writes the views of the signed-off base into ``build/handoff/base/``,
+and ``make handoff-eco`` those of the ECO into ``build/handoff/eco/``. Both take the
+databases that sign-off judged and build no layout:
 
 ==========  ===================================================================
 View        Contents
 ==========  ===================================================================
 GDS         the merged layout, banks and SRAMs included
 LEF         the abstract: outline, pins, obstructions
-Liberty     timing views of the block at the sign-off corners
-netlist     Verilog, with the stitched scan chains
-SPEF        parasitics of the top level and of each bank instance
-SDC         constraints of the functional and shift modes
+Liberty     timing views of the block at SS, TT and FF, one file each
+netlist     Verilog of the top and of the bank, with the stitched scan chains
+SPEF        parasitics of the top level and of the bank at SS, TT and FF, as
+            sign-off extracted them; the bank's serve all eight instances
+SDC         constraints of the functional and shift modes, one file each
+database    the final databases of the top and of the bank
 ==========  ===================================================================
+
+The SPEF files come from the sign-off runs. The Liberty views are timed on them and
+leave out the input drivers of the constraints, which would count into every arc. Each
+SDC file holds the block's constraints evaluated in its mode on the final layout and
+these parasitics, so it needs no other file; its port budgets name the register nearest
+the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.
 
 The SRAMs have only a typical timing view, and the timing figures that involve an SRAM
 path, in the Liberty views too, are estimates. Port delays count from the mean clock
