@@ -101,11 +101,10 @@ handoff-eco:
 
 # Each case damages a copy of the base's hand-off, whose manifest is then written again,
 # and the check must fail on it. A case script damages the slow timing view. The copy
-# stands one folder below the case's, beside the check's log.
+# stands one folder below the case's, beside the check's log, and links the base's
+# files: a damaged file is removed before it is written anew, so the base's stays whole.
 HANDOFF_CASES := $(HANDOFF)/cases
 
-# The copy links the base's files. A damaged file is removed first and written anew,
-# so that the base's own stays as it is.
 define handoff_case_copy
 	name=$(1); folder=$(HANDOFF_CASES)/$$name; rm -rf $$folder; mkdir -p $$folder/views; \
 	cp -l $(HANDOFF)/base/* $$folder/views/; rm $$folder/views/MANIFEST
@@ -114,6 +113,7 @@ endef
 check-handoff-cases:
 	@[ -s $(HANDOFF)/base/MANIFEST ] || { echo "$@: no hand-off in $(HANDOFF)/base; make handoff writes it"; exit 1; }
 	@for case in tests/cases/handoff_lib_*.sed; do \
+	  if [ ! -f $$case ]; then echo "no case $$case"; exit 1; fi; \
 	  $(call handoff_case_copy,$$(basename $$case .sed)); \
 	  rm $$folder/views/syros_tl1_SS.lib; \
 	  sed -f $$case $(HANDOFF)/base/syros_tl1_SS.lib > $$folder/views/syros_tl1_SS.lib; \
