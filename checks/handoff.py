@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="a timing view of the top, one of the views")
     arguments = parser.parse_args()
     label = f"check-handoff {arguments.name}"
-    faults = []
+    faults = [] if arguments.liberty else ["no timing view to hold against the netlist"]
 
     # views
     views = list(dict.fromkeys(arguments.view + [arguments.netlist] + arguments.liberty))
@@ -129,7 +129,7 @@ def main():
         more = f"; {len(faults) - 1} more above" if len(faults) > 1 else ""
         print(f"{label}: FAIL ({faults[0]}{more})")
         sys.exit(1)
-    print(f"{label}: PASS ({len(views)} views, every port in {len(arguments.liberty)} timing views)")
+    print(f"{label}: PASS ({len(views)} views, every port of the netlist in each timing view)")
 
 
 if __name__ == "__main__":
