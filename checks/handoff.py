@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off folder of one database: its views, their manifest, and the top's timing views against its netlist."""
+"""Hand-off folder of one database: its views, their manifest, and each level's timing views against its netlist."""
 
 import argparse
 import hashlib
@@ -53,16 +53,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="hand-off folder of one database")
     parser.add_argument("--name", required=True, help="name of the hand-off in the verdict")
-    parser.add_argument("--top", required=True, help="module of the top level")
     parser.add_argument("--view", action="append", default=[], help="file that the folder must hold")
-    parser.add_argument("--netlist", required=True, help="the top's netlist, one of the views")
-    parser.add_argument("--liberty", action="append", default=[], help="a timing view of the top, one of the views")
+    parser.add_argument("--netlist", action="append", default=[], metavar="MODULE:FILE",
+                        help="a level's module and its netlist, one of the views")
+    parser.add_argument("--liberty", action="append", default=[], metavar="MODULE:FILE",
+                        help="a level's module and one of its timing views")
     arguments = parser.parse_args()
     label = f"check-handoff {arguments.name}"
-    faults = [] if arguments.liberty else ["no timing view to hold against the netlist"]
+    faults = []
+    netlists = dict(entry.split(":", 1) for entry in arguments.netlist)
+    libraries = [tuple(entry.split(":", 1)) for entry in arguments.liberty]
+    for module in netlists:
+        if not any(level == module for level, _ in libraries):
+            faults.append(f"no timing view of {module} to hold against its netlist")
+    for module, view in libraries:
+        if module not in netlists:
+            faults.append(f"{view} is a view of {module}, whose netlist is not given")
+    if not netlists:
+        faults.append("no netlist given")
 
     # views
-    views = list(dict.fromkeys(arguments.view + [arguments.netlist] + arguments.liberty))
+    views = list(dict.fromkeys(arguments.view + list(netlists.values()) + [view for _, view in libraries]))
     present = []
     for view in views:
         path = os.path.join(arguments.folder, view)
@@ -93,24 +104,24 @@ def main():
                 faults.append(f"{name} differs from its MANIFEST entry")
         print(f"MANIFEST: {len(manifest)} files")
 
-    # ports of the top in every timing view
-    ports = None
-    if arguments.netlist in present:
+    # ports of each level in every timing view of it
+    for module, netlist_view in netlists.items():
+        if netlist_view not in present:
+            continue
         try:
-            modules = netlist.read([os.path.join(arguments.folder, arguments.netlist)])
-            if arguments.top not in modules:
-                raise netlist.NetlistError(f"no module {arguments.top}")
-            module = modules[arguments.top]
-            ports = {bit for port in module.ports for bit in module.bits(port)}
-            print(f"{arguments.netlist}: {len(ports)} port bits")
+            modules = netlist.read([os.path.join(arguments.folder, netlist_view)])
+            if module not in modules:
+                raise netlist.NetlistError(f"no module {module}")
+            ports = {bit for port in modules[module].ports for bit in modules[module].bits(port)}
+            print(f"{netlist_view}: {len(ports)} port bits of {module}")
         except (netlist.NetlistError, OSError) as error:
-            faults.append(f"cannot read the ports of {arguments.netlist}: {error}")
-    if ports is not None:
-        for view in arguments.liberty:
-            if view not in present:
+            faults.append(f"cannot read the ports of {module} in {netlist_view}: {error}")
+            continue
+        for level, view in libraries:
+            if level != module or view not in present:
                 continue
             try:
-                pins = liberty_pins(os.path.join(arguments.folder, view), arguments.top)
+                pins = liberty_pins(os.path.join(arguments.folder, view), module)
             except (OSError, ValueError) as error:
                 faults.append(str(error))
                 continue
@@ -129,7 +140,7 @@ def main():
         more = f"; {len(faults) - 1} more above" if len(faults) > 1 else ""
         print(f"{label}: FAIL ({faults[0]}{more})")
         sys.exit(1)
-    print(f"{label}: PASS ({len(views)} views, every port of the netlist in each timing view)")
+    print(f"{label}: PASS ({len(views)} views, every port of each level's netlist in each of its timing views)")
 
 
 if __name__ == "__main__":

@@ -193,26 +193,31 @@ Hand-off views
 
 ``make handoff`` writes the views of the signed-off base into ``build/handoff/base/``,
 and ``make handoff-eco`` those of the ECO into ``build/handoff/eco/``. Both take the
-databases that sign-off judged and build no layout:
+databases that sign-off judged and build no layout. Each view is given for the top
+(``syros_tl1``) and for the bank partition (``tl1_bank``):
 
 ==========  ===================================================================
 View        Contents
 ==========  ===================================================================
-GDS         the merged layout, banks and SRAMs included
+GDS         the level's layout; the top's holds the banks and SRAMs
 LEF         the abstract: outline, pins, obstructions
-Liberty     timing views of the block at SS, TT and FF, one file each
-netlist     Verilog of the top and of the bank, with the stitched scan chains
-SPEF        parasitics of the top level and of the bank at SS, TT and FF, as
-            sign-off extracted them; the bank's serve all eight instances
+Liberty     timing views at SS, TT and FF, one file each
+netlist     Verilog, with the stitched scan chains
+SPEF        parasitics at SS, TT and FF, as sign-off extracted them; the bank's
+            serve all eight instances
 SDC         constraints of the functional and shift modes, one file each
-database    the final databases of the top and of the bank
+database    the final database
 ==========  ===================================================================
 
-The SPEF files come from the sign-off runs. The Liberty views are timed on them and
-leave out the input drivers of the constraints, which would count into every arc. Each
-SDC file holds the block's constraints evaluated in its mode on the final layout and
-these parasitics, so it needs no other file; its port budgets name the register nearest
-the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.
+The top's Liberty views are timed on sign-off's parasitics and leave out the input
+drivers of the constraints, which would count into every arc, and each corner is
+written in a session of its own. The bank's Liberty views and abstract are those that
+the top was built with, written the same way from the layout tool's own extraction.
+Each SDC file holds the level's constraints evaluated in its mode on the final layout
+and sign-off's parasitics, so it needs no other file. Its port budgets name the register
+nearest the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.
+The timing views leave out the maximum-delay bounds between ``clk_tex`` and ``clk_csr``,
+which a timing model can't hold, so the chip must keep the crossing ports' own rules.
 
 The SRAMs have only a typical timing view, and the timing figures that involve an SRAM
 path, in the Liberty views too, are estimates. Port delays count from the mean clock

@@ -1,4 +1,4 @@
-# Views of the top level for chip integration, of the signed-off base and of the ECO,
+# Views of both levels for chip integration, of the signed-off base and of the ECO,
 # included by the Makefile
 
 HANDOFF := $(BUILD)/handoff
@@ -6,10 +6,11 @@ ECO_TOP_SIGNED = $(SIGNOFF_OUT)/syros_tl1_eco
 ECO_BANK_SIGNED = $(SIGNOFF_OUT)/tl1_bank_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),syros_tl1_$(corner).lib)
-HANDOFF_VIEWS := syros_tl1.gds syros_tl1.lef $(HANDOFF_LIBS) syros_tl1.v tl1_bank.v \
-  $(foreach corner,$(HANDOFF_CORNERS),syros_tl1_$(corner).spef tl1_bank_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),syros_tl1_$(mode).sdc) syros_tl1.odb tl1_bank.odb
+HANDOFF_LEVELS := syros_tl1 tl1_bank
+HANDOFF_LIBS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
 .PHONY: handoff handoff-eco check-handoff-cases
 
@@ -23,8 +24,9 @@ define handoff_manifest
 endef
 
 # $(1) hand-off folder, $(2) its name in the verdict
-handoff_check = python3 -B checks/handoff.py $(1) --name $(2) --top syros_tl1 $(addprefix --view ,$(HANDOFF_VIEWS)) \
-  --netlist syros_tl1.v $(addprefix --liberty ,$(HANDOFF_LIBS))
+handoff_check = python3 -B checks/handoff.py $(1) --name $(2) $(addprefix --view ,$(HANDOFF_VIEWS)) \
+  $(foreach level,$(HANDOFF_LEVELS),--netlist $(level):$(level).v) \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(level):$(level)_$(corner).lib))
 
 # The hand-off builds no layout. It packs the databases that sign-off judged, with the
 # parasitics that sign-off extracted from them, and stops where one is missing or where
@@ -33,11 +35,13 @@ handoff_check = python3 -B checks/handoff.py $(1) --name $(2) --top syros_tl1 $(
 # corner from a session of its own. $(1) hand-off folder, $(2) top and $(3) bank build
 # folders, $(4) the bank's views, $(5) top and $(6) bank sign-off folders, $(7) top
 # constraints, $(8) environment of the layout tool, $(9) the command that builds and
-# signs off this database; logs and the views' constraints go to HANDOFF_WORK
+# signs off this database, $(10) bank constraints; logs and the views' constraints go
+# to HANDOFF_WORK. The bank's timing views and abstract are those that the top was built
+# with.
 define handoff_views
 	@for file in $(2)/10_final.odb $(2)/final.def $(2)/final.gds $(2)/final.v \
-	  $(3)/10_final.odb $(3)/final.def $(3)/final.v \
-	  $(addprefix $(4)/,tl1_bank.lib tl1_bank_typical.lib tl1_bank_fast.lib) \
+	  $(3)/10_final.odb $(3)/final.def $(3)/final.gds $(3)/final.v \
+	  $(addprefix $(4)/,tl1_bank.lib tl1_bank_typical.lib tl1_bank_fast.lib tl1_bank.lef) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(5)/parasitics/$(corner).spef $(6)/parasitics/$(corner).spef); do \
 	  [ -s $$file ] || { echo "$@: FAIL (no $$file; $(9) builds and signs off this database)"; exit 1; }; \
 	done
@@ -52,6 +56,11 @@ define handoff_views
 
 	@echo "$(notdir $(1)): layout, databases, netlists and parasitics"
 	@cp $(2)/final.gds $(1)/syros_tl1.gds
+	@cp $(3)/final.gds $(1)/tl1_bank.gds
+	@cp $(4)/tl1_bank.lef $(1)/tl1_bank.lef
+	@cp $(4)/tl1_bank.lib $(1)/tl1_bank_SS.lib
+	@cp $(4)/tl1_bank_typical.lib $(1)/tl1_bank_TT.lib
+	@cp $(4)/tl1_bank_fast.lib $(1)/tl1_bank_FF.lib
 	@cp $(2)/10_final.odb $(1)/syros_tl1.odb
 	@cp $(3)/10_final.odb $(1)/tl1_bank.odb
 	@cp $(2)/final.v $(1)/syros_tl1.v
@@ -85,6 +94,12 @@ define handoff_views
 	  VIEW_SDC=$(7) VIEW_MODE=$$mode VIEW_OUT=$(1)/syros_tl1_$$mode.sdc \
 	  $(PNR_RUN) flow/mode_constraints.tcl > $(HANDOFF_WORK)/constraints_$$mode.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/constraints_$$mode.log; exit 1; }; \
+	  FLOW_LEVEL=tl1_bank PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(8) \
+	  FLOW_SDC=/dev/null FLOW_CORNERS="slow typical fast" \
+	  STAGE_IN=$(3)/10_final.odb STAGE_SPEF=$(6)/parasitics/%.spef \
+	  VIEW_SDC=$(10) VIEW_MODE=$$mode VIEW_OUT=$(1)/tl1_bank_$$mode.sdc \
+	  $(PNR_RUN) flow/mode_constraints.tcl > $(HANDOFF_WORK)/bank_constraints_$$mode.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/bank_constraints_$$mode.log; exit 1; }; \
 	done
 
 	@$(call handoff_manifest,$(1))
@@ -93,11 +108,11 @@ endef
 
 handoff: HANDOFF_WORK = $(HANDOFF)/work/base
 handoff:
-	$(call handoff_views,$(HANDOFF)/base,$(TOP),$(BANK),$(BANK_VIEWS),$(TOP_SIGNED),$(BANK_SIGNED),$(TOP_SDC),,make signoff)
+	$(call handoff_views,$(HANDOFF)/base,$(TOP),$(BANK),$(BANK_VIEWS),$(TOP_SIGNED),$(BANK_SIGNED),$(TOP_SDC),,make signoff,$(BANK_SDC))
 
 handoff-eco: HANDOFF_WORK = $(HANDOFF)/work/eco
 handoff-eco:
-	$(call handoff_views,$(HANDOFF)/eco,$(ECO_TOP),$(ECO_BANK),$(ECO_BANK_VIEWS),$(ECO_TOP_SIGNED),$(ECO_BANK_SIGNED),$(ECO_TOP_SDC),TEX_PERIOD_PS=$(ECO_PERIOD),make signoff-eco)
+	$(call handoff_views,$(HANDOFF)/eco,$(ECO_TOP),$(ECO_BANK),$(ECO_BANK_VIEWS),$(ECO_TOP_SIGNED),$(ECO_BANK_SIGNED),$(ECO_TOP_SDC),TEX_PERIOD_PS=$(ECO_PERIOD),make signoff-eco,$(ECO_BANK_SDC))
 
 # Each case damages a copy of the base's hand-off, whose manifest is then written again,
 # and the check must fail on it. A case script damages the slow timing view. The copy
