@@ -216,8 +216,9 @@ the top was built with, written the same way from the layout tool's own extracti
 Each SDC file holds the level's constraints evaluated in its mode on the final layout
 and sign-off's parasitics, so it needs no other file. Its port budgets name the register
 nearest the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.
-The timing views leave out the maximum-delay bounds between ``clk_tex`` and ``clk_csr``,
-which a timing model can't hold, so the chip must keep the crossing ports' own rules.
+The timing views leave out the constraints' exceptions that name a target clock: the
+bounds between the two clocks inside the block and the one from ``scan_en`` into the
+``clk_csr`` flops, so the arcs of ``scan_en`` can read tighter than its constraint.
 
 The SRAMs have only a typical timing view, and the timing figures that involve an SRAM
 path, in the Liberty views too, are estimates. Port delays count from the mean clock
