@@ -3,10 +3,12 @@ Syros-TL1 integration notes
 =============================
 
 Syros-TL1 is handed to chip integration as a hard macro, ``syros_tl1``, placed once in
-each streaming multiprocessor (128 on the die). Two databases are delivered, the base at
-1.08 GHz and the timing ECO at 1.12 GHz, with the same outline, pins, macros, power grid
-and clock tree. These notes give what the blocks around it must do. The ports and
-registers themselves are in *Syros-TL1 interface*.
+each streaming multiprocessor (128 on the die). Two databases are delivered, with the
+same outline, pins, macros, power grid and clock tree. The base serves the 1.08 GHz bin
+of the first stepping, and its timing ECO the 1.12 GHz bin of the next. The ECO changes
+only cell sizes and threshold voltages and adds buffers, so every figure below holds
+for both unless it names one. These notes give what the blocks around it must do. The
+ports and registers themselves are in *Syros-TL1 interface*.
 
 
 Clocks and resets
@@ -177,15 +179,32 @@ The outline is a rectangle of 561.168 x 394.200 um, frozen with the RTL. The qua
 pins are on the north edge, staging on the south edge, the L2 links on the west edge, and
 register port, clocks, resets and scan on the east edge. On the east edge the chain ports
 of banks 2 to 5 stand between 205 and 317 um from the south edge and those of banks 0,
-1, 6 and 7 between 77 and 189 um.
+1, 6 and 7 between 77 and 189 um. Every signal pin is a 0.084 x 0.024 um shape at the
+die edge:
+
+=====  ======================================================  ===========  ======
+Edge   Ports                                                   Layers       Pins
+=====  ======================================================  ===========  ======
+North  ``quad_*``                                              M7           622
+South  ``stage_*``                                             M5 and M7    1,259
+West   ``l2_*``                                                M4 and M6    310
+East   ``clk_*``, ``rst_*``, ``csr_*``, ``scan_*``             M4 and M6    540
+=====  ======================================================  ===========  ======
+
+The pin places are in the hand-off LEF.
 
 The 20 x 20 um keep-out for the multiprocessor's process monitor and thermal sensor is
 centered 40% of the width from the west edge and 35% of the height from the south edge.
 The block places no cell in it.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power grid, whose pins
-are its top straps. The static IR limit of 3% per rail is shared as 1% for the bank
-partition and 2% for the top. The chip's grid must be budgeted on top of that.
+The block routes signals on M1 to M7 and uses M8 and M9 for its power grid. Its supply
+pins are its M9 straps, 52 for ``VDD`` and 52 for ``VSS``, 1.6 um wide and running the
+full height of the die, which the chip's grid must land on along their length. The
+static IR limit of 3% per rail is shared as 1% for the bank partition and 2% for the
+top, and sign-off measures it with the supply ideal at these straps. The chip's grid
+must be budgeted on top of that.
+
+SUPPLY_FIGURES
 
 
 Hand-off views

@@ -555,7 +555,7 @@ Edge    Ports                                                    Pins
 north   ``quad_*``, over the north partition                     622
 south   ``stage_*``, below each bank's column                    1,259
 west    ``l2_*``, at the two west channels                       310
-east    ``csr_*``, ``clk_*``, ``rst_*``, ``scan_*``              444
+east    ``csr_*``, ``clk_*``, ``rst_*``, ``scan_*``              540
 ======  =======================================================  =====
 
 The intake pins run down on M7 to the intake register in the hub's north part. Over the
@@ -579,6 +579,15 @@ partition's timing view states. ``clk_csr`` reaches only the register block.
 Clock gates sit behind a wrapper around the kit's integrated gating cell, with the test
 enable on ``scan_en``. In the shift mode both clocks run at 10 ns (100 MHz) with
 ``scan_en`` at 1.
+
+A gate sits at the root of the subtree that it feeds, so the tree clocks it about 200 ps
+ahead of the mean arrival, while an input port's budget counts from the mean. A gate
+whose enable comes from an input port therefore has the least time of any path into it.
+The fill beat gate is enabled straight from ``l2_fill_valid``, the split's capture gate
+from ``quad_valid``, and the scoreboard's slot gates from ``quad_valid`` through the slot
+allocation. The layout gives every such gate with under 60 ps of slack after the tree
+the SLVT cell, whose setup time is about 20 ps shorter than the RVT cell's, so that the
+1.12 GHz ECO, which may not change a clock-tree cell, finds the rest on the data side.
 
 The only crossings are those of the register port: the request into ``clk_tex``, and the
 acknowledge and the alive flag into ``clk_csr``, each through a two-flop synchronizer.

@@ -27,6 +27,12 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 013    693fd28   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 013    693fd28   syros_tl1   sign-off        -         -        -          3,040      0      218,984 (9)
 014    4f3aeca   syros_tl1   sign-off        +38.4     0        +5.7       3,061      0      218,984 (77.6%) (10)
+016    ac7d35c   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+016    ac7d35c   syros_tl1   routing (11)    +5.9      0        +12.2      1,257      0      218,984 (12)
+017    d493381   syros_tl1   routing (11)    +13.5     0        +12.2      1,176      0      218,984
+018    03d1df8   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+018    03d1df8   syros_tl1   sign-off        TOP_WNS   0        TOP_HOLD   1,176      0      218,984 (TOP_UTIL)
+019a   bd3086d   syros_tl1   routing (11)    +13.4     0        +12.1      1,237      0      218,984
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -58,3 +64,7 @@ diagnosis script; run 009 gives the other layouts of the run.
 failed on five port buffers; see run 013.
 
 (10) SIGNOFF FAIL on one port buffer in the electrical check; see run 013.
+
+(11) On the layout tool's extraction, at the end of the flow.
+
+(12) Its sign-off was stopped after 44 minutes; see run 016.
