@@ -20,18 +20,19 @@ the block.
 
 The chip balances each clock to the block's insertion delay, the mean clock arrival at
 all of the block's registers, the banks' included. The port budgets in *Syros-TL1
-interface* count from the same mean. The top's own registers and each bank's share it
+interface* count from the same mean. The top's own registers and each bank's are to share it
 within 5 ps at both corners:
 
 =============  ===========================  ==========  ==========
 Clock          Registers                    SS          FF
 =============  ===========================  ==========  ==========
-``clk_tex``    62,927 (7,423 in the top)    550.6 ps    355.2 ps
-``clk_csr``    53                           267.9 ps    163.0 ps
+``clk_tex``    62,927 (7,423 in the top)    495.0 ps    317.4 ps
+``clk_csr``    53                           261.1 ps    157.6 ps
 =============  ===========================  ==========  ==========
 
-These are the figures of run 014 (flat timing of both levels on their sign-off
-parasitics).
+These are the figures of run 018 (flat timing of both levels on their sign-off
+parasitics). In that run the top's own registers lay 9 ps after the mean and two banks
+up to 11 ps before it, more than the 5 ps stated above; the balance is being reworked.
 
 Both resets are active low, asserted asynchronously and released through a two-flop
 synchronizer inside the block. All other flops reset synchronously, and each clock must
@@ -204,7 +205,10 @@ static IR limit of 3% per rail is shared as 1% for the bank partition and 2% for
 top, and sign-off measures it with the supply ideal at these straps. The chip's grid
 must be budgeted on top of that.
 
-SUPPLY_FIGURES
+On the sign-off workload at the typical corner (0.7 V) the block drew 589.2 mW in run
+018, about 842 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
+drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst, over
+``u_bank1`` and ``u_bank2``. The SRAMs' power is an estimate, as their views are.
 
 
 Hand-off views

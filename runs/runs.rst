@@ -31,7 +31,7 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 016    ac7d35c   syros_tl1   routing (11)    +5.9      0        +12.2      1,257      0      218,984 (12)
 017    d493381   syros_tl1   routing (11)    +13.5     0        +12.2      1,176      0      218,984
 018    03d1df8   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
-018    03d1df8   syros_tl1   sign-off        TOP_WNS   0        TOP_HOLD   1,176      0      218,984 (TOP_UTIL)
+018    03d1df8   syros_tl1   sign-off        +22.3     0        +9.3       1,176      0      218,984 (13)
 019a   bd3086d   syros_tl1   routing (11)    +13.4     0        +12.1      1,237      0      218,984
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
@@ -68,3 +68,5 @@ failed on five port buffers; see run 013.
 (11) On the layout tool's extraction, at the end of the flow.
 
 (12) Its sign-off was stopped after 44 minutes; see run 016.
+
+(13) SIGNOFF FAIL only on a pending row with nothing left under it; see run 018.

@@ -2,19 +2,19 @@ name,figure,value
 syros_tl1,bench_cycles,2969
 syros_tl1,bench_hit_latency_max,7
 syros_tl1,bench_quads_per_kcycle,1000
-syros_tl1,cell_area_um2,8762.29
+syros_tl1,cell_area_um2,9155.39
 syros_tl1,core_area_um2,218984
 syros_tl1,die_area_um2,221212
 syros_tl1,excepted_endpoints,4632
 syros_tl1,exceptions,12
-syros_tl1,hold_slack_ns,0.005727
+syros_tl1,hold_slack_ns,0.009262
 syros_tl1,max_delays_ns,37.7777
 syros_tl1,period_ns,0.9259
-syros_tl1,power_mw,588.565
-syros_tl1,setup_slack_ns,0.038393
+syros_tl1,power_mw,589.2
+syros_tl1,setup_slack_ns,0.022303
 syros_tl1,synth_cells,37073
 syros_tl1,timed_endpoints,37018
-syros_tl1,wire_length_um,1.26894e+06
+syros_tl1,wire_length_um,1.27414e+06
 tl1_bank,bench_cycles,2773
 tl1_bank,bench_hit_latency_max,7
 tl1_bank,bench_quads_per_kcycle,1000
