@@ -49,12 +49,12 @@ free). Attempt 2 raised the price of period against area and let the rounds size
 held input buffers and swap their Vt, keeping their nets held. It then stopped on two
 paths whose cells were all SLVT already:
 
-=================================================  ==========
-Path at 892.9 ps, SS                               Slack
-=================================================  ==========
-``quad_valid`` to ``u_split.u_engine.u_capture_gate`` enable  -11.54 ps
+=============================================================  ==========
+Path at 892.9 ps, SS                                           Slack
+=============================================================  ==========
+``quad_valid`` to ``u_split.u_engine.u_capture_gate`` enable   -11.54 ps
 ``l2_fill_valid`` to ``u_fill.u_beat_gate`` enable             -9.42 ps
-=================================================  ==========
+=============================================================  ==========
 
 Both end on a clock gate whose enable comes from an input port. The tree clocks such a
 gate some 200 ps ahead of the port reference, since the registers it gates hang below

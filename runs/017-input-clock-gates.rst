@@ -18,17 +18,17 @@ They add 130 cells to the top's SLVT share.
 Results
 -------
 
-=========================================  ================  ================
-Figure                                     Run 016           Run 017
-=========================================  ================  ================
-Routed setup at SS, layout tool's view     +5.9 ps           +13.5 ps
-Routed hold at FF, layout tool's view      +12.2 ps          +12.2 ps
-Edges over the router's reserve            1,257             1,176
-ECO frozen, 892.9 ps (OpenROAD extraction) -32.49 ps         -18.44 ps
-ECO round 1                                -11.54 ps (2)     +24.24 ps
-Cells changed by the ECO                   0.03%             2.08%
-Farthest move                              0 um              7.6 um
-=========================================  ================  ================
+===========================================  ================  ================
+Figure                                       Run 016           Run 017
+===========================================  ================  ================
+Routed setup at SS, layout tool's view       +5.9 ps           +13.5 ps
+Routed hold at FF, layout tool's view        +12.2 ps          +12.2 ps
+Edges over the router's reserve              1,257             1,176
+ECO frozen, 892.9 ps (OpenROAD extraction)   -32.49 ps         -18.44 ps
+ECO round 1                                  -11.54 ps (2)     +24.24 ps
+Cells changed by the ECO                     0.03%             2.08%
+Farthest move                                0 um              7.6 um
+===========================================  ================  ================
 
 (2) With the two ECO changes of run 016's attempt 2.
 
