@@ -23,6 +23,9 @@ PNR_ESTIMATES = tools/estimates.tcl
 PNR_TOP_REPAIR = tools/repair_settings.tcl
 PNR_ROUTED_REPAIR = tools/routed_repair.tcl
 
+# length limits of the clock tree's trunk nets, which the router takes first
+PNR_CLOCK_ROUTES = tools/clock_routes.tcl
+
 # tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
 
