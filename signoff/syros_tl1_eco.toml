@@ -2,6 +2,10 @@ include = "signoff/syros_tl1.limits.toml"
 design = "design.json"
 name = "syros_tl1-eco"
 
+# The power workload runs the bench's workload test at the stepping's period, which the
+# bench takes from its period_ns argument (the first one given wins).
+power.workload = "test=workload +period_ns=0.8929"
+
 # build and ECO folders, which make passes with -D build= and -D eco=
 [vars]
 build = "build"

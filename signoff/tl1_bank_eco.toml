@@ -2,6 +2,10 @@ include = "signoff/tl1_bank.limits.toml"
 design = "designs/tl1_bank.json"
 name = "tl1_bank-eco"
 
+# The power workload runs the bench's workload test at the stepping's period, which the
+# bench takes from its period_ns argument (the first one given wins).
+power.workload = "test=workload +period_ns=0.8929"
+
 # build and ECO folders, which make passes with -D build= and -D eco=
 [vars]
 build = "build"
