@@ -173,20 +173,48 @@ include ci.mk
 # the project's own checks follow on the final netlists. The timing ECO is then made on
 # the base's routed databases and signed off the same way (eco/eco.mk). Every step
 # runs, and the verdict comes at the end.
+#
+# The whole run takes about eight hours here, longer than a working session, so it
+# resumes: build/signoff/tree names the sources that the run started from (a checksum
+# of git's listing of the checked-out commit, without the README and the run records in
+# runs/, which the run's results go into and which --record renews), and
+# build/signoff/steps/STEP the exit status of each step that ended. Started on the same
+# sources again, make signoff keeps what ended and runs the rest; the layout stages are
+# redone only where their inputs' content changed. On other sources, or with a tracked
+# file changed outside the README and runs/, it starts from an empty build. Remove a
+# step's file to run it again.
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-bank signoff-top check-floorplan check-own check-flat check-skew signoff-eco
+SIGNOFF_STEPS = signoff-bank check-floorplan check-own signoff-top check-flat check-skew \
+  signoff-eco-build $(ECO_SIGNOFF_STEPS)
+SIGNOFF_TREE = $$(git status --porcelain --untracked-files=no -- . ':!README.rst' ':!runs' | grep -q . \
+  || git ls-tree -r HEAD | awk -F'\t' '$$2 != "README.rst" && $$2 !~ /^runs\//' | sha256sum | cut -c1-40)
 
 .PHONY: signoff signoff-build signoff-bank signoff-top
 signoff:
-	rm -rf $(BANK) $(TOP) $(SIGNOFF_OUT)/tl1_bank $(SIGNOFF_OUT)/syros_tl1 $(BUILD)/checks $(BUILD)/flat $(BUILD)/eco
+	@tree=$(SIGNOFF_TREE); \
+	if [ -n "$$tree" ] && [ "$$(cat $(SIGNOFF_OUT)/tree 2>/dev/null)" = "$$tree" ]; then \
+	  echo "make signoff: resuming the run of sources $$tree"; \
+	else \
+	  rm -rf $(BANK) $(TOP) $(SIGNOFF_OUT) $(BUILD)/checks $(BUILD)/flat $(BUILD)/eco; \
+	  mkdir -p $(SIGNOFF_OUT)/steps; \
+	  if [ -n "$$tree" ]; then echo $$tree > $(SIGNOFF_OUT)/tree; \
+	  else echo "make signoff: tracked files differ from the commit, so this run will not resume"; fi; \
+	fi
 	$(MAKE) --no-print-directory signoff-build
 	@failed=; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step VT_BANK_NETLIST=$(BANK)/final.v VT_TOP_NETLIST=$(TOP)/final.v \
-	    || failed="$$failed $$step"; \
+	  if [ -f $(SIGNOFF_OUT)/steps/$$step ]; then \
+	    status=$$(cat $(SIGNOFF_OUT)/steps/$$step); \
+	    echo "== $$step: ended earlier in this run, exit status $$status"; \
+	  else \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step VT_BANK_NETLIST=$(BANK)/final.v VT_TOP_NETLIST=$(TOP)/final.v; \
+	    status=$$?; \
+	    if [ -f $(SIGNOFF_OUT)/tree ]; then echo $$status > $(SIGNOFF_OUT)/steps/$$step; fi; \
+	  fi; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($${failed# })"; exit 1; fi; \
 	echo "make signoff: PASS"
