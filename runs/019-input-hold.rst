@@ -62,7 +62,7 @@ Check       ``tl1_bank`` ECO                            ``syros_tl1`` ECO
 frozen      PASS                                        PASS (ports, clock tree, logic, pins, outline)
 electrical  PASS                                        PASS
 slack       PASS, +6.8 ps setup, +4.4 ps hold           PASS (42 items)
-goals       not measured in a partial run               ECO_GOALS
+goals       not measured in a partial run               not measured in a partial run
 ==========  ==========================================  ==========================================
 
 The project's checks on the ECO databases: scan shift through all 232 chains, the

@@ -33,6 +33,9 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 018    03d1df8   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 018    03d1df8   syros_tl1   sign-off        +22.3     0        +9.3       1,176      0      218,984 (13)
 019a   bd3086d   syros_tl1   routing (11)    +13.4     0        +12.1      1,237      0      218,984
+020a   (6)       syros_tl1   routing (11)    +29.8     0        +12.0      1,208      0      218,984
+020b   (6)       syros_tl1   routing (11)    +24.5     0        +12.0      1,319      0      218,984
+020c   b1927ec   syros_tl1   routing (11)    +25.5     0        +12.0      1,319      0      218,984
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
