@@ -2,12 +2,14 @@
 # wire estimates that the calling stage names in clock_estimate: the placement after
 # the tree, the global routes before detailed routing.
 #
-# The tree stage balances on the placement. On run 019's top the router then took one
-# trunk net of the tree (clknet_5_0__f_clk_tex) round a detour of twice its length, which
-# put 22 to 29 ps on its two branches. The top's registers came out 21 ps later against
-# the banks than the tree stage had judged, and the intake capture flops behind that
-# branch 31 ps later than their aim. The global routes read the same wires within a few
-# picoseconds of extraction, so the route stage judges both balances again on them.
+# The tree stage balances on the placement. On layout 019a's top the router then took
+# one trunk net of the tree (clknet_5_0__f_clk_tex) round a detour of twice its length,
+# which put 22 to 29 ps on its two branches. The top's registers came out 21 ps later
+# against the banks than the tree stage had judged, and the intake capture flops behind
+# that branch 31 ps later than their aim. The route stage therefore holds the trunk nets
+# to a length, judges both balances again on the global routes, and sizes the bank
+# buffers once more on the extracted wires, since detailed routing takes the held nets
+# shorter than the global routes do (run 020).
 
 set clock_estimate -placement
 proc estimate_clock_wires {} {
