@@ -5,8 +5,11 @@
 SIGNOFF_CI = $(BUILD)/signoff
 FUNCTION_CHECKS = lock,design,bench,coverage
 TOP_FUNCTION_CHECKS = $(FUNCTION_CHECKS),mutants
-# The mutants' simulations share the machine with placement, which takes THREADS.
-MUTANT_JOBS ?= 8
+# The mutants' simulations share the machine with the layout through placement, which
+# takes THREADS, for their first minutes only: the top's bench and coverage come first,
+# and the layout ends some twelve minutes into the run. Mutants were the last 18 of the
+# 25.6 minutes of the run on 150aa56 with 8 jobs, so they take 12 of the 15 cores.
+MUTANT_JOBS ?= 12
 
 .PHONY: ci ci-function ci-function-top ci-function-bank ci-flow ci-early
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-cases check-own check-own-cases
