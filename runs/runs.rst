@@ -36,6 +36,8 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 020a   (6)       syros_tl1   routing (11)    +29.8     0        +12.0      1,208      0      218,984
 020b   (6)       syros_tl1   routing (11)    +24.5     0        +12.0      1,319      0      218,984
 020c   b1927ec   syros_tl1   routing (11)    +25.5     0        +12.0      1,319      0      218,984
+021    d59b4fd   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+021    d59b4fd   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (14)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -73,3 +75,5 @@ failed on five port buffers; see run 013.
 (12) Its sign-off was stopped after 44 minutes; see run 016.
 
 (13) SIGNOFF FAIL only on a pending row with nothing left under it; see run 018.
+
+(14) SIGNOFF OPEN only on the levels check, open while the bank is; see run 021.
