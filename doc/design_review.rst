@@ -163,10 +163,11 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        registers, and insertion delay is not spent from them. The specification now says
        so and gives the staging wire lengths.
      - sign-off port budget checks in both databases, flat timing across the hierarchy
-     - passed: port budgets in the whole sign-off of the bank and the top (run 018),
-       and flat timing in run 014. Open: flat hold at FF missed by 1.0 ps in run 018 and
-       by 0.03 ps after its fix (run 019), and the ECO's flat run missed setup at SS by
-       8.5 ps on two L2 outputs (run 019); the ECO's sign-off has not run whole
+     - passed: port budgets in the whole sign-off of the bank and the top (run 021),
+       and flat timing in both modes at SS and FF in run 021 (setup +41.2 ps, hold
+       +4.8 ps); at 892.9 ps, the ECO bank's port budgets (run 021) and the ECO's flat
+       run on OpenROAD's extraction (run 021). Open: the ECO top's sign-off has not run
+       whole
    * - R14
      - The staging pins of ``u_bank1`` to ``u_bank4`` face north (MX and R180), contrary to
        the plan's text, and their wires run about 350 um.
@@ -175,7 +176,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        in the channels and the hub.
      - placed timing of the staging outputs of ``u_bank2`` to ``u_bank4``
      - passed: the staging budgets, stated at the final clock, in the top's whole
-       sign-off (run 018)
+       sign-off (runs 018 and 021)
    * - R15
      - The quad was given as 622 bits wide instead of 620. The top's estimate of 17,000
        cells looks low against a count of its flops, comparators and scoreboard (about
@@ -184,7 +185,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
      - Width corrected. The first synthesis settles the top's size and the plan follows
        it, not the design. The testbench runs in both simulators.
      - first synthesis cell counts (specification, Cell counts)
-     - passed: run 001 and later syntheses (bank 21,744 cells, top 37,073 in run 018)
+     - passed: run 001 and later syntheses (bank 21,744 cells, top 37,073 in runs 018 and 021)
    * - R16
      - A second missed lookup of a quad in one bank closes intake for an L2 round trip. A
        cold bank 0 gets a quad reading all 16 texels of one line (four lookups): the first
@@ -226,7 +227,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
      - ``csr_ack`` and ``csr_rdata`` come from ``clk_csr`` flops, and the texture reset
        reaches them only through a ``clk_csr`` synchronizer.
      - sign-off's crossing check (the texture reset's path into ``clk_csr``), ``csr_reset``
-     - passed: ``csr_reset``, and the crossing check at the top (run 018)
+     - passed: ``csr_reset``, and the crossing check at the top (runs 018 and 021)
    * - R20
      - A completed quad's staged texels can be overwritten before the filter reads them,
        since a new quad can take the freed slot and be staged eight cycles after quad

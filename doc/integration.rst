@@ -26,13 +26,14 @@ within 5 ps at both corners:
 =============  ===========================  ==========  ==========
 Clock          Registers                    SS          FF
 =============  ===========================  ==========  ==========
-``clk_tex``    62,927 (7,423 in the top)    495.0 ps    317.4 ps
-``clk_csr``    53                           261.1 ps    157.6 ps
+``clk_tex``    62,927 (7,423 in the top)    497.5 ps    319.3 ps
+``clk_csr``    53                           265.5 ps    159.5 ps
 =============  ===========================  ==========  ==========
 
-These are the figures of run 018 (flat timing of both levels on their sign-off
-parasitics). In that run the top's own registers lay 9 ps after the mean and two banks
-up to 11 ps before it, more than the 5 ps stated above; the balance is being reworked.
+These are the figures of run 021 (flat timing of both levels on their sign-off
+parasitics, layout 020c). In that run the top's own registers lay 1.3 ps after the mean
+at SS and 1.0 ps at FF, and each bank's within 2.8 ps of it at SS and 3.8 ps at FF. The
+ECO database has the same clock tree.
 
 Both resets are active low, asserted asynchronously and released through a two-flop
 synchronizer inside the block. All other flops reset synchronously, and each clock must
@@ -205,10 +206,10 @@ static IR limit of 3% per rail is shared as 1% for the bank partition and 2% for
 top, and sign-off measures it with the supply ideal at these straps. The chip's grid
 must be budgeted on top of that.
 
-On the sign-off workload at the typical corner (0.7 V) the block drew 589.2 mW in run
-018, about 842 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
-drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst, over
-``u_bank1`` and ``u_bank2``. The SRAMs' power is an estimate, as their views are.
+On the sign-off workload at the typical corner (0.7 V) the block drew 589.0 mW in run
+021, about 841 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
+drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst (run 018
+placed it over ``u_bank1`` and ``u_bank2``; the grid has not changed since). The SRAMs' power is an estimate, as their views are.
 
 
 Hand-off views
