@@ -174,7 +174,8 @@ include ci.mk
 # the base's routed databases and signed off the same way (eco/eco.mk). Every step
 # runs, and the verdict comes at the end.
 #
-# The whole run takes about eight hours here, longer than a working session, so it
+# The whole run takes about seven hours here (run 021's steps, with the ECO top's
+# sign-off as long as the base top's), more than a working session leaves, so it
 # resumes: build/signoff/tree names the sources that the run started from (a checksum
 # of git's listing of the checked-out commit, without the README and the run records in
 # runs/, which the run's results go into and which --record renews), and
