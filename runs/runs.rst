@@ -38,6 +38,8 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 020c   b1927ec   syros_tl1   routing (11)    +25.5     0        +12.0      1,319      0      218,984
 021    d59b4fd   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 021    d59b4fd   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (14)
+022    ef262a6   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+022    ef262a6   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (15)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -77,3 +79,6 @@ failed on five port buffers; see run 013.
 (13) SIGNOFF FAIL only on a pending row with nothing left under it; see run 018.
 
 (14) SIGNOFF OPEN only on the levels check, open while the bank is; see run 021.
+
+(15) As run 021, whose sources it repeats with the ECO bank's pending row; the ECO
+top's sign-off had not run when the run was stopped; see run 022.

@@ -1,0 +1,88 @@
+Run 022: make signoff on ef262a6
+================================
+
+``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on commit
+``ef262a6``, the sources of run 021 with the pending row of the ECO bank added (layout
+020c, 8 threads), started at 23:44. The whole run is longer than a working session, so
+it was stopped when the ECO top's sign-off began (03:13), as run 021 was. The same
+sources resume it (sources checksum ``adc64625``); the steps that ended keep their exit
+status in ``build/signoff/steps/``.
+
+==================  ===========  ==============================================================
+Step                Time         Verdict
+==================  ===========  ==============================================================
+build               10 min       both levels to GDS and the bank's views
+signoff-bank        12 min       SIGNOFF OPEN: every check passes but mutants (25 of 30)
+check-floorplan     under 1 min  PASS, both levels
+check-own           under 1 min  PASS: scan shift (26 and 232 chains), four-state reset, Vt
+                                 (SLVT 0.81% of the bank's cells, 1.87% of the top's)
+signoff-top         168 min      SIGNOFF OPEN: every check passes; levels open while the bank
+                                 is open
+check-flat          1 min        PASS in both modes
+check-skew          1 min        PASS at both levels
+signoff-eco-build   under 1 min  ECO met at both levels in one round each, each proved equal
+                                 (see below)
+signoff-bank-eco    16 min       SIGNOFF OPEN: every check passes but mutants (25 of 30)
+signoff-top-eco     -            not yet run: stopped as it began
+check-eco-own       -            not yet run
+check-eco-flat      -            not yet run
+check-eco-skew      -            not yet run
+==================  ===========  ==============================================================
+
+Every figure of the base at both levels equals run 021's: ``--record`` left
+runs/signoff.csv unchanged, and the flat run and the skew check printed the same lines
+(setup +41.16 ps at SS and hold +4.83 ps at FF in the flat run, insertion means 497.5 ps
+at SS and 319.3 ps at FF). The layouts are rebuilt from the same sources and the flow
+repeats exactly at its fixed thread count.
+
+The ECO build
+-------------
+
+The ECO databases were made by ``make eco`` on this run's base databases at 01:38, in
+the same build folder, while the top's sign-off ran. The ``signoff-eco-build`` step
+then found every ECO stage current (their inputs' content unchanged) and made nothing.
+The rounds gave run 021's figures: the bank -1.47 to +3.24 ps (0.55% changed, 5.1 um
+farthest move), the top -1.40 to +35.49 ps with the ECO bank's views (2.36%, 6.6 um),
+both proved equivalent to their frozen netlists.
+
+The ECO bank's sign-off
+-----------------------
+
+SIGNOFF OPEN on mutants alone, now listed for the ECO configuration: setup +6.8 ps at
+SS and hold +4.4 ps at FF at 892.9 ps, power 73.0 mW, IR drop as run 021's, 0.55% of
+its cells changed. Its figures equal run 021's, so runs/signoff.csv did not change.
+
+The ECO top: partial sign-off runs
+----------------------------------
+
+While the base top's sign-off ran, the ECO top was judged by ``signoff run
+signoff/syros_tl1_eco.toml --only parasitics,electrical,slack,corners,goals,routing``
+with a folder of its own (no sign-off, as a partial run is not one). On sign-off's own
+extraction at 892.9 ps:
+
+==========================  ==================
+Check                       Result
+==========================  ==================
+parasitics                  PASS
+electrical                  PASS (13 of 13)
+slack                       PASS (42 of 42): setup +41.5 ps at SS, hold +10.9 ps at FF
+corners                     PASS (11 of 11)
+routing                     PASS (6 of 6)
+goals                       ERROR: the groups that measure the bench, the die and the
+                            changed share were left out of the partial run
+==========================  ==================
+
+The goals error is the partial run's own: those figures come from groups that it did
+not run. The ECO top's whole sign-off has still not run.
+
+Hand-off views before the run
+-----------------------------
+
+Before run 022 started, ``make handoff`` and, for the first time, ``make handoff-eco``
+ran on run 021's databases. For the ECO, the top's parasitics came from a partial
+sign-off run of ``syros_tl1-eco`` (``--only parasitics``, stopped once they were
+written), since run 021 had not signed the ECO top off. Both passed their own check:
+24 views each, every port of each level's netlist in each of its timing views. The
+check's damaged-copy cases (``make check-handoff-cases``) each failed as they must.
+Run 022's build folder replaces those databases, so the hand-off is made again once
+its sign-off ends.
