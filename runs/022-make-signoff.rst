@@ -56,9 +56,12 @@ The ECO top: partial sign-off runs
 ----------------------------------
 
 While the base top's sign-off ran, the ECO top was judged by ``signoff run
-signoff/syros_tl1_eco.toml --only parasitics,electrical,slack,corners,goals,routing``
-with a folder of its own (no sign-off, as a partial run is not one). On sign-off's own
-extraction at 892.9 ps:
+signoff/syros_tl1_eco.toml --only parasitics,electrical,slack,corners,goals,routing``,
+and once run 022 had stopped by ``--only power,ir,grid,macros``, each with a folder of
+its own (no sign-off, as a partial run is not one). A first start of the second run was
+ended by the stop of run 022 itself, whose stopper ends every sign-off run of the ECO
+top's configuration, and it was started again. On sign-off's own extraction at
+892.9 ps:
 
 ==========================  ==================
 Check                       Result
@@ -68,6 +71,11 @@ electrical                  PASS (13 of 13)
 slack                       PASS (42 of 42): setup +41.5 ps at SS, hold +10.9 ps at FF
 corners                     PASS (11 of 11)
 routing                     PASS (6 of 6)
+power                       PASS (4 of 4): 601.4 mW on the workload at 0.8929 ns, each
+                            bank counted with its own ECO run's 73.0 mW
+ir                          PASS (2 of 2): 1.42% on VDD, 1.37% on VSS
+grid                        PASS (7 of 7)
+macros                      PASS (7 of 7)
 goals                       ERROR: the groups that measure the bench, the die and the
                             changed share were left out of the partial run
 ==========================  ==================
