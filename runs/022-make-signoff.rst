@@ -81,7 +81,9 @@ goals                       ERROR: the groups that measure the bench, the die an
 ==========================  ==================
 
 The goals error is the partial run's own: those figures come from groups that it did
-not run. The ECO top's whole sign-off has still not run.
+not run. A third partial run, ``--only clocks,sdc,constrained,exceptions``, was started
+at 04:02 and stopped unfinished at 04:45 for the landing, in its timing audits; those
+checks have not run on the ECO top. The ECO top's whole sign-off has still not run.
 
 Hand-off views before the run
 -----------------------------
