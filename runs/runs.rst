@@ -80,5 +80,7 @@ failed on five port buffers; see run 013.
 
 (14) SIGNOFF OPEN only on the levels check, open while the bank is; see run 021.
 
-(15) As run 021, whose sources it repeats with the ECO bank's pending row; the ECO
-top's sign-off had not run when the run was stopped; see run 022.
+(15) As run 021, whose sources it repeats with the ECO bank's pending row. Stopped when
+the ECO top's sign-off began and resumed on the same sources; the ECO top then read
+SIGNOFF OPEN on levels alone (+41.5 ps setup at SS, +10.9 ps hold at FF at 892.9 ps);
+see run 022.
