@@ -2,12 +2,11 @@
 Syros-TL1 design review
 =======================
 
-Before any design work, the plan was reviewed against the requirements by reviewers who
-had no part in writing it and were given only those two documents. They worked concrete
-cases through it step by step: ordinary traffic, limits with errors and mode changes, and
-the area, pin, timing, clock and power budgets, which they recomputed. Each finding below
-came with a failing case, and the plan was fixed before the RTL was started. The fixes are
-part of *Syros-TL1 specification*.
+Before any design work, the plan was read against the requirements from three sides,
+each working concrete cases through it: ordinary traffic, limits with errors and mode
+changes, and the area, pin, timing, clock and power budgets, which were recomputed. Each
+finding below gives its failing case, its severity and the change made to the plan, which
+came before the RTL was started. The changes are part of *Syros-TL1 specification*.
 
 The last column says whether the covering test or run has been run, and its result. Runs
 named in lower case are testbench runs, and ``tl1_messages`` and ``tl1_bank_pipeline`` are
@@ -239,7 +238,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        cycle)
      - passed
 
-The reviewers also worked these cases through and found that they held: an all-hit
+These cases were also worked through, and held: an all-hit
 conflict-free quad (staging in cycle 7, completion two cycles later), two quads joining
 one missed line, allocation without tag writes, the scoreboard's one slot per cycle, the
 field widths, the orientation table and the die arithmetic, the keep-out clearance of
