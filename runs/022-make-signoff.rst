@@ -133,5 +133,7 @@ sign-off run of ``syros_tl1-eco`` (``--only parasitics``, stopped once they were
 written), since run 021 had not signed the ECO top off. Both passed their own check:
 24 views each, every port of each level's netlist in each of its timing views. The
 check's damaged-copy cases (``make check-handoff-cases``) each failed as they must.
-Run 022's build folder replaces those databases, so the hand-off is made again on them
-after its sign-off (see runs.rst).
+Run 022's build folder replaced those databases, so the hand-off was made again on
+them once its sign-off had ended: ``make handoff`` and ``make handoff-eco`` on run 022's
+databases both passed their own check (24 views each, every port of each level's
+netlist in each of its timing views).
