@@ -33,7 +33,8 @@ Clock          Registers                    SS          FF
 These are the figures of run 021 (flat timing of both levels on their sign-off
 parasitics, layout 020c). In that run the top's own registers lay 1.3 ps after the mean
 at SS and 1.0 ps at FF, and each bank's within 2.8 ps of it at SS and 3.8 ps at FF. The
-ECO database has the same clock tree.
+ECO database has the same clock tree; its flat run at 892.9 ps (run 022) gives 497.5 ps
+at SS and 319.4 ps at FF for ``clk_tex``, and the same figures for ``clk_csr``.
 
 Both resets are active low, asserted asynchronously and released through a two-flop
 synchronizer inside the block. All other flops reset synchronously, and each clock must
@@ -209,13 +210,16 @@ must be budgeted on top of that.
 On the sign-off workload at the typical corner (0.7 V) the block drew 589.0 mW in run
 021, about 841 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
 drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst (run 018
-placed it over ``u_bank1`` and ``u_bank2``; the grid has not changed since). The SRAMs' power is an estimate, as their views are.
+placed it over ``u_bank1`` and ``u_bank2``; the grid has not changed since). The ECO
+database, on its workload at 892.9 ps, drew 601.4 mW (about 859 mA from each rail), each
+bank 73.0 mW (104 mA), with a static drop of 1.42% on ``VDD`` and 1.37% on ``VSS`` (run
+022). The SRAMs' power is an estimate, as their views are.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the signed-off base into ``build/handoff/base/``,
+``make handoff`` writes the views of the base into ``build/handoff/base/``,
 and ``make handoff-eco`` those of the ECO into ``build/handoff/eco/``. Both take the
 databases that sign-off judged and build no layout. Each view is given for the top
 (``syros_tl1``) and for the bank partition (``tl1_bank``):
