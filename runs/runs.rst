@@ -40,6 +40,7 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 021    d59b4fd   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (14)
 022    ef262a6   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 022    ef262a6   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (15)
+023a   997f97a   tl1_bank    RTL bench       -         -        -          -          -      - (16)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -84,3 +85,7 @@ failed on five port buffers; see run 013.
 the ECO top's sign-off began and resumed on the same sources; the ECO top then read
 SIGNOFF OPEN on levels alone (+41.5 ps setup at SS, +10.9 ps hold at FF at 892.9 ps);
 see run 022.
+
+(16) Bench, coverage and mutants only: the bank's bench with its SRAM probe catches 29
+of 30 mutants (was 25). Run 023, make signoff on the same commit, had not ended when
+recorded; see run 023.
