@@ -1,5 +1,5 @@
 Run 023: the bank's SRAM probe, and make signoff on 997f97a
-==========================================================
+===========================================================
 
 Run 023a: the bank's mutants with a probe on the SRAMs
 ------------------------------------------------------
