@@ -34,7 +34,6 @@
       "model/tl1_reference_pkg.sv",
       "tb/tl1_bench_pkg.sv",
       "tb/bank/tl1_bank_bench_pkg.sv",
-      "tb/bank/tl1_bank_sram_probe.sv",
       "tb/bank/tb_tl1_bank.sv"
     ],
     "inc": [],

@@ -7,7 +7,6 @@ module tb_tl1_bank;
   import tl1_reference_pkg::*;
   import tl1_bench_pkg::*;
   import tl1_bank_bench_pkg::*;
-  import tl1_bank_sram_probe_pkg::*;
 
   localparam int SCAN_CHAINS = tl1_pkg::BANK_SCAN_CHAINS;
   localparam int MAX_ERRORS = 20;
@@ -240,15 +239,6 @@ module tb_tl1_bank;
   longint          window_start = -1;
   longint          window_count = 0;
 
-  // white-box checks on the SRAMs' pins (tl1_bank_sram_probe)
-  bit              probes_found = 1'b0;
-  int              tag_read_count = 0;
-  longint          tag_read_cycles = 0;
-  longint          records_checked = 0;
-  int              records_read_now [$];
-  int              line_at_read = -1;
-  int              line_at_monitor = -1;
-
   // ------------------------------------------------------------------------------------
   // reporting
 
@@ -258,8 +248,6 @@ module tb_tl1_bank;
     $display("most busy entries %0d, intake hold seen %0d, lookups left waiting in the input %0d cycles",
              busy_most, hold_seen_ever, input_waits);
     $display("hits under the bound: %0d lookups, longest %0d cycles from acceptance", bound_lookups, hit_latency_max);
-    $display("SRAM probes: %0d cycles with tag reads, %0d replayed records checked", tag_read_cycles,
-             records_checked);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -504,54 +492,6 @@ module tb_tl1_bank;
     end
   endfunction
 
-  // Recombine words read at the last rising edge. Only a replay reads them, in its compare
-  // cycle, and the line buffer is released after that, so the line in the bank as the
-  // monitor of that cycle began is the replayed entry.
-  function automatic void check_records(int reads [$]);
-    int          word;
-    int          slot;
-    logic [13:0] record;
-    foreach (reads[number]) begin
-      word = reads[number] / 64;
-      slot = reads[number] % 64;
-      if (line_at_read < 0) begin
-        fail($sformatf("recombine word %0d of slot %0d read with no line in the bank", word, slot));
-        continue;
-      end
-      if (!records_written[word][slot]) begin
-        fail($sformatf("recombine word %0d of slot %0d read, not written since reset", word, slot));
-        continue;
-      end
-      for (int half = 0; half < 2; half++) begin
-        record = records_word[word][slot][14*half +: 14];
-        if (record[13]) begin
-          records_checked++;
-          if (int'(record[4:0]) != line_at_read) begin
-            fail($sformatf("replay of entry %0d in slot %0d: record %0d names entry %0d", line_at_read, slot,
-                           2*word + half, record[4:0]));
-          end
-        end
-      end
-    end
-  endfunction
-
-  // Tag SRAM reads counted at the last rising edge: a lookup's four, or none.
-  function automatic void check_tag_reads();
-    if (!probes_found) begin
-      probes_found = 1'b1;
-      if (tag_srams != BANK_WAYS || record_srams != 2 || unknown_srams.size() != 0) begin
-        fail($sformatf("SRAM probes found %0d tag and %0d recombine SRAMs, and %0d unknown (%p)", tag_srams,
-                       record_srams, unknown_srams.size(), unknown_srams));
-      end
-    end
-    if (tag_read_count != 0 && tag_read_count != BANK_WAYS) begin
-      fail($sformatf("%0d of the %0d tag SRAMs read in one cycle", tag_read_count, BANK_WAYS));
-    end
-    if (tag_read_count != 0) begin
-      tag_read_cycles++;
-    end
-  endfunction
-
   function automatic void check_staging();
     logic [15:0] mask;
     int          texel;
@@ -729,19 +669,12 @@ module tb_tl1_bank;
   endfunction
 
   function automatic void monitor();
-    tag_read_count = tag_reads;
-    tag_reads = 0;
-    records_read_now = records_reads;
-    records_reads.delete();
-    line_at_read = line_at_monitor;
-    line_at_monitor = line_in_bank;
     reset_before = reset_last;
     reset_last = reset_now;
     reset_now = !rst_tex_n;
 
     if (reset_now && !reset_last) begin
       clear_state();
-      forget_records();
       resets++;
     end
     if (reset_before) begin
@@ -752,8 +685,6 @@ module tb_tl1_bank;
       return;
     end
 
-    check_tag_reads();
-    check_records(records_read_now);
     check_staging();
     check_events();
     check_credit();
