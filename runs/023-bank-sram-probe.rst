@@ -39,6 +39,35 @@ Run 023: make signoff
 ---------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder on ``997f97a`` (8
-threads), started 18:31 on 2026-12-22, with an empty pending list. It had not ended when
-this record was written; a later session resumes it on the same sources if the build
-folder is still there, else starts it again.
+threads), started 18:31 on 2026-12-22, with an empty pending list. It was stopped with
+the working session while the bank's layout was still being built, and the build folder
+did not survive; it gave no verdict and no figures.
+
+Withdrawn: the probe reaches inside the design
+----------------------------------------------
+
+Run 023a left the design check out (``--only bench,coverage,mutants``). CI on
+``891d51a`` ran it and failed after 622 s::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/bank/tl1_bank_sram_probe.sv:104 bind fakeram7_64x28
+
+The sign-off command's bench rules (``signoff help function``, design check) let a
+bench drive and read the design's ports only. A bind into the SRAM macros is a reach
+inside, so the probe's four catches cannot count, and run 023 would have failed the
+same check. Commit ``6b50356`` reverts ``997f97a``: the bank's bench is again the
+ports-only partition bench of run 012, and the bank's two pending rows come back,
+naming the withdrawn probe. The design, bench and flow sources are again those of
+``ef262a6`` (run 022), whose figures stand.
+
+``signoff run signoff/tl1_bank.toml --only design,bench,coverage,mutants -j 8`` on
+``6b50356`` (run 023b): design 14 of 14, bench 15 of 15, coverage 3 of 3 pass;
+mutants OPEN on the pending row, 25 of 30 (bar 26), control 20 of 20, with survivors 0,
+9, 13, 17 and 24 as in run 012.
+
+What the withdrawn probe showed stays true of the design: four of the five survivors
+change only the SRAM macros' pins or the records' miss-entry field, which no port
+shows. Sign-off's proof of survivor 9 (tag SRAM way 0's chip enable held high) finds
+the macro's enable pin different in the first frame, with the macro cut out, and the
+mutant was not set aside as a RAM pin changed while idle; its log gives no reason, and
+no proof of the project's own was made that the extra reads reach no port.

@@ -41,6 +41,7 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 022    ef262a6   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 022    ef262a6   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (15)
 023a   997f97a   tl1_bank    RTL bench       -         -        -          -          -      - (16)
+023b   6b50356   tl1_bank    RTL bench       -         -        -          -          -      - (17)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -87,5 +88,9 @@ SIGNOFF OPEN on levels alone (+41.5 ps setup at SS, +10.9 ps hold at FF at 892.9
 see run 022.
 
 (16) Bench, coverage and mutants only: the bank's bench with its SRAM probe catches 29
-of 30 mutants (was 25). Run 023, make signoff on the same commit, had not ended when
-recorded; see run 023.
+of 30 mutants (was 25), but the design check fails on it, since the probe is bound
+inside the design; withdrawn by 6b50356. Run 023, make signoff on the same commit, was
+stopped with the session before it ended; see run 023.
+
+(17) Design, bench, coverage and mutants on the probe's withdrawal: 25 of 30 mutants,
+as run 012; see run 023.
