@@ -42,6 +42,8 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 022    ef262a6   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (15)
 023a   997f97a   tl1_bank    RTL bench       -         -        -          -          -      - (16)
 023b   6b50356   tl1_bank    RTL bench       -         -        -          -          -      - (17)
+024    6f36eab   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+024    6f36eab   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (18)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -94,3 +96,6 @@ stopped with the session before it ended; see run 023.
 
 (17) Design, bench, coverage and mutants on the probe's withdrawal: 25 of 30 mutants,
 as run 012; see run 023.
+
+(18) As run 022, on the same design, bench and flow sources, from an empty build
+folder in one piece (3 hours 17 minutes); every figure equal; see run 024.
