@@ -66,7 +66,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        multi-lookup quads), placed timing of the intake compare path at the slow corner
      - passed: ``multi_lookup``; the compare path to the ready flops meets setup at SS in the
        top's whole sign-off, whose worst path over all ends has +42.6 ps at 925.9 ps (runs
-       021 and 022) and +41.5 ps at 892.9 ps after the ECO (run 022)
+       021, 022 and 024) and +41.5 ps at 892.9 ps after the ECO (runs 022 and 024)
    * - R5
      - A bubble does not reach a bank a fixed number of cycles later. The extra lookup of a
        multi-lookup quad, or a backlog in the bank's FIFO, takes the empty cycle, and a
@@ -168,7 +168,8 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        and flat timing in both modes at SS and FF in run 021 (setup +41.2 ps, hold
        +4.8 ps); at 892.9 ps, the ECO bank's port budgets (run 021) and the ECO's flat
        run on OpenROAD's extraction (runs 021 and 022); the ECO top's port budgets in
-       its whole sign-off (run 022, setup +41.5 ps at SS, hold +10.9 ps at FF)
+       its whole sign-off (runs 022 and 024, setup +41.5 ps at SS, hold +10.9 ps at FF);
+       run 024 gave the base's and the ECO's flat runs again with the same figures
    * - R14
      - The staging pins of ``u_bank1`` to ``u_bank4`` face north (MX and R180), contrary to
        the plan's text, and their wires run about 350 um.
@@ -177,7 +178,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        in the channels and the hub.
      - placed timing of the staging outputs of ``u_bank2`` to ``u_bank4``
      - passed: the staging budgets, stated at the final clock, in the top's whole
-       sign-off (runs 018, 021 and 022) and in the ECO top's (run 022)
+       sign-off (runs 018, 021, 022 and 024) and in the ECO top's (runs 022 and 024)
    * - R15
      - The quad was given as 622 bits wide instead of 620. The top's estimate of 17,000
        cells looks low against a count of its flops, comparators and scoreboard (about
