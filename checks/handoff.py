@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off folder of one database: its views, their manifest, and each level's timing views against its netlist."""
+"""Hand-off folder of one database: its views, their manifest, each level's timing views against its
+netlist, and the order of each level's clock-to-output and insertion delays across the corners."""
 
 import argparse
 import hashlib
@@ -7,6 +8,7 @@ import os
 import re
 import sys
 
+import liberty
 import netlist
 
 CELL = re.compile(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)')
@@ -44,6 +46,80 @@ def liberty_pins(path, top):
     return set(PIN.findall(text))
 
 
+# Arcs that are one path through cells and wires, and so shorter at each faster corner:
+# clock to output and the clock's insertion. Setup and hold constraints are differences
+# of two delays, and their order across corners is free.
+ORDERED_ARCS = ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path")
+ORDERED_TABLES = ("cell_rise", "cell_fall")
+
+
+def ordered_arcs(path):
+    """{arc: (first table value, first index points)} of the ordered arcs of one view."""
+    library = liberty.read(path)
+    templates = {group.name: group.complex for group in library.children("lu_table_template")}
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise liberty.LibertyError(f"{len(cells)} cells, not one")
+    arcs = {}
+    for pin in liberty.pins(cells[0]):
+        for timing in pin.children("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            if kind not in ORDERED_ARCS:
+                continue
+            for table in timing.groups:
+                if table.kind not in ORDERED_TABLES:
+                    continue
+                if "values" not in table.complex:
+                    raise liberty.LibertyError(f"{table.kind} of {pin.name} has no values")
+                indices = tuple(liberty.numbers(table.complex.get(index, templates.get(table.name, {}).get(index, "")))[:1]
+                                for index in ("index_1", "index_2"))
+                key = (pin.name, timing.attributes.get("related_pin", ""), kind,
+                       timing.attributes.get("sdf_cond", ""), table.kind)
+                occurrence = 0
+                while key + (occurrence,) in arcs:
+                    occurrence += 1
+                arcs[key + (occurrence,)] = (liberty.numbers(table.complex["values"])[0], indices)
+    return arcs
+
+
+def corner_order(folder, module, views):
+    """Faults of one level's views at the slow, typical and fast corners, whose clock to
+    output and insertion must each be shorter at the faster corner. A view written with
+    another corner's delays, as when several corners were loaded, breaks that order."""
+    faults = []
+    try:
+        corners = [ordered_arcs(os.path.join(folder, view)) for view in views]
+    except (OSError, liberty.LibertyError) as error:
+        return [f"cannot read the timing views of {module}: {error}"]
+    slow, typical, fast = corners
+    keys = set(slow)
+    if not keys:
+        return [f"{views[0]} has no clock-to-output or insertion arc to compare"]
+    for view, arcs in zip(views[1:], corners[1:]):
+        if set(arcs) != keys:
+            faults.append(f"{view} and {views[0]} differ in their clock-to-output and insertion arcs "
+                          f"({len(set(arcs) - keys)} only in the first, {len(keys - set(arcs))} only in the second)")
+    if faults:
+        return faults
+    unlike = sorted(key for key in keys if not slow[key][1] == typical[key][1] == fast[key][1])
+    if unlike:
+        faults.append(f"{len(unlike)} arcs of {module} start their tables at other slews or loads at other "
+                      f"corners, first {unlike[0][4]} of {unlike[0][0]}")
+    disordered = sorted(key for key in keys if not fast[key][0] < typical[key][0] < slow[key][0])
+    if disordered:
+        key = disordered[0]
+        faults.append(f"{len(disordered)} of {len(keys)} clock-to-output and insertion arcs of {module} are not "
+                      f"shorter at each faster corner, first {key[2]} {key[4]} of {key[0]}: "
+                      f"{fast[key][0]:g}, {typical[key][0]:g} and {slow[key][0]:g} ps in "
+                      f"{', '.join(views[::-1])}")
+    if not faults:
+        ratios = [fast[key][0] / slow[key][0] for key in keys if slow[key][0] > 0]
+        low, high = (min(ratios), max(ratios)) if ratios else (float("nan"), float("nan"))
+        print(f"{module}: {len(keys)} clock-to-output and insertion arcs, each shorter at each faster "
+              f"corner (fast over slow {low:.2f} to {high:.2f})")
+    return faults
+
+
 def names(items):
     shown = ", ".join(items[:5])
     return shown if len(items) <= 5 else f"{shown} and {len(items) - 5} more"
@@ -58,6 +134,8 @@ def main():
                         help="a level's module and its netlist, one of the views")
     parser.add_argument("--liberty", action="append", default=[], metavar="MODULE:FILE",
                         help="a level's module and one of its timing views")
+    parser.add_argument("--corners", action="append", default=[], metavar="MODULE:SLOW,TYPICAL,FAST",
+                        help="a level's timing views at the slow, typical and fast corners")
     arguments = parser.parse_args()
     label = f"check-handoff {arguments.name}"
     faults = []
@@ -134,13 +212,31 @@ def main():
             if not missing and not extra:
                 print(f"{view}: all {len(pins)} ports")
 
+    # each corner's view with that corner's delays
+    ordered = set()
+    for entry in arguments.corners:
+        module, _, files = entry.partition(":")
+        views_of_level = files.split(",")
+        if len(views_of_level) != 3:
+            faults.append(f"--corners {entry} does not name three views")
+            continue
+        ordered.add(module)
+        if all(view in present for view in views_of_level):
+            faults.extend(corner_order(arguments.folder, module, views_of_level))
+        else:
+            faults.append(f"the corner views of {module} are not all present")
+    for module in netlists:
+        if module not in ordered:
+            faults.append(f"no corner order given for {module}")
+
     for fault in faults:
         print(f"  {fault}")
     if faults:
         more = f"; {len(faults) - 1} more above" if len(faults) > 1 else ""
         print(f"{label}: FAIL ({faults[0]}{more})")
         sys.exit(1)
-    print(f"{label}: PASS ({len(views)} views, every port of each level's netlist in each of its timing views)")
+    print(f"{label}: PASS ({len(views)} views, every port of each level's netlist in each of its timing views, "
+          "each corner's clock to output and insertion shorter than the slower corner's)")
 
 
 if __name__ == "__main__":

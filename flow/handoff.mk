@@ -26,7 +26,8 @@ endef
 # $(1) hand-off folder, $(2) its name in the verdict
 handoff_check = python3 -B checks/handoff.py $(1) --name $(2) $(addprefix --view ,$(HANDOFF_VIEWS)) \
   $(foreach level,$(HANDOFF_LEVELS),--netlist $(level):$(level).v) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(level):$(level)_$(corner).lib))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(level):$(level)_$(corner).lib)) \
+  $(foreach level,$(HANDOFF_LEVELS),--corners $(level):$(subst $(space),$(comma),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)))
 
 # The hand-off builds no layout. It packs the databases that sign-off judged, with the
 # parasitics that sign-off extracted from them, and stops where one is missing or where
@@ -115,7 +116,9 @@ handoff-eco:
 	$(call handoff_views,$(HANDOFF)/eco,$(ECO_TOP),$(ECO_BANK),$(ECO_BANK_VIEWS),$(ECO_TOP_SIGNED),$(ECO_BANK_SIGNED),$(ECO_TOP_SDC),TEX_PERIOD_PS=$(ECO_PERIOD),make signoff-eco,$(ECO_BANK_SDC))
 
 # Each case damages a copy of the base's hand-off, whose manifest is then written again,
-# and the check must fail on it. A case script damages the slow timing view. The copy
+# and the check must fail on it. A case script damages the slow timing view; one case
+# gives the bank's fast view the slow view's delays, as a session with several corners
+# loaded would write it. The copy
 # stands one folder below the case's, beside the check's log, and links the base's
 # files: a damaged file is removed before it is written anew, so the base's stays whole.
 HANDOFF_CASES := $(HANDOFF)/cases
@@ -138,6 +141,11 @@ check-handoff-cases:
 	  $(call handoff_manifest,$$folder/views); \
 	  $(call must_fail,$(call handoff_check,$$folder/views,$$name)); \
 	done
+	@$(call handoff_case_copy,handoff_fast_view_slow); \
+	rm $$folder/views/tl1_bank_FF.lib; \
+	sed 's/^library (tl1_bank)/library (tl1_bank_fast)/' $(HANDOFF)/base/tl1_bank_SS.lib > $$folder/views/tl1_bank_FF.lib; \
+	$(call handoff_manifest,$$folder/views); \
+	$(call must_fail,$(call handoff_check,$$folder/views,$$name))
 	@$(call handoff_case_copy,handoff_missing_spef); \
 	rm $$folder/views/tl1_bank_TT.spef; \
 	$(call handoff_manifest,$$folder/views); \
