@@ -241,6 +241,9 @@ The top's Liberty views are timed on sign-off's parasitics and leave out the inp
 drivers of the constraints, which would count into every arc, and each corner is
 written in a session of its own. The bank's Liberty views and abstract are those that
 the top was built with, written the same way from the layout tool's own extraction.
+The hand-off's check holds every clock-to-output and insertion arc of each level
+shorter at TT than at SS and at FF than at TT, so a view written with another
+corner's delays fails it (run 025: fast over slow 0.55 to 0.68 on both databases).
 Each SDC file holds the level's constraints evaluated in its mode on the final layout
 and sign-off's parasitics, so it needs no other file. Its port budgets name the register
 nearest the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.

@@ -44,6 +44,7 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 023b   6b50356   tl1_bank    RTL bench       -         -        -          -          -      - (17)
 024    6f36eab   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 024    6f36eab   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (18)
+025    d6ae7ed   both        hand-off views  -         -        -          -          -      - (19)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -99,3 +100,8 @@ as run 012; see run 023.
 
 (18) As run 022, on the same design, bench and flow sources, from an empty build
 folder in one piece (3 hours 17 minutes); every figure equal; see run 024.
+
+(19) The hand-off views of run 024's databases, base and ECO, with the new check that
+every clock-to-output and insertion arc is shorter at each faster corner: PASS at both
+levels, and the damaged case with slow delays in the bank's fast view fails; see run
+025.
