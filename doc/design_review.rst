@@ -236,10 +236,14 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        complete.
      - moderate
      - The interface states the last cycle in which the filter may read a completed slot,
-       seven cycles after ``stage_done_valid``.
-     - every testbench run (the filter model reads each completed slot in its last allowed
-       cycle)
-     - passed
+       seven cycles after ``stage_done_valid``. Intake counts a slot freed in the cycle
+       before ``stage_done_valid`` as taken, so the slot takes a new quad from one cycle
+       after ``stage_done_valid`` and is staged from eight cycles after it.
+     - every testbench run (the filter model reads completed slots in their last allowed
+       cycle and fails on a staging write to a slot within seven cycles of its
+       completion, and the bench fails on an acceptance into a slot in the cycle of its
+       completion), ``pressure`` (a full ring emptied at one quad per cycle)
+     - passed: every testbench run, ``pressure`` among them (run 026)
 
 These cases were also worked through, and held: an all-hit
 conflict-free quad (staging in cycle 7, completion two cycles later), two quads joining

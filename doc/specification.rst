@@ -164,7 +164,8 @@ Condition                 Meaning
 ========================  ==============================================================
 out of reset              the banks have left reset (see Resets)
 enable                    CONTROL.enable is 1
-slot free                 fewer than 64 quads in flight
+slot free                 fewer than 64 quads in flight, counting a quad accepted in ``t``
+                          and still counting the slot freed in ``t``
 engine not busy           the engine will not still hold a quad at the end of ``t + 1``
 no hold                   no bank has a lookup parked (``hold_intake``)
 no bubble                 no bubble is due (see Free cycles and bubbles)

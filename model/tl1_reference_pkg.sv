@@ -165,6 +165,7 @@ package tl1_reference_pkg;
     logic [15:0] staged [SLOTS];
     longint      accepted_at [SLOTS];
     longint      last_staged_at [SLOTS];
+    longint      completed_at [SLOTS];
     int          head;
     int          tail;
     int          in_flight;
@@ -187,6 +188,7 @@ package tl1_reference_pkg;
         staged[slot] = '0;
         accepted_at[slot] = 0;
         last_staged_at[slot] = 0;
+        completed_at[slot] = -1;
       end
     endfunction
 
@@ -273,6 +275,7 @@ package tl1_reference_pkg;
       end else if (tag !== quad[slot].tag) begin
         message = $sformatf("quad complete for slot %0d carries tag %h, expected %h", slot, tag, quad[slot].tag);
       end
+      completed_at[slot] = cycle;
       head = (head + 1) % SLOTS;
       in_flight--;
       completed++;

@@ -228,6 +228,7 @@ module tb_syros_tl1;
   longint          window_count;
   int              texture_resets;
   longint          intake_waits;
+  longint          early_reuses;
 
   // addresses
   longint unsigned next_tag;
@@ -448,6 +449,12 @@ module tb_syros_tl1;
     if (slot < 0) begin
       fail("quad accepted with 64 quads in flight");
       return;
+    end
+    // A completed slot takes a new quad from the cycle after its stage_done_valid.
+    if (reference.completed_at[slot] >= 0 && cycle <= reference.completed_at[slot]) begin
+      fail($sformatf("quad accepted into slot %0d in the cycle of the slot's stage_done_valid", slot));
+    end else if (reference.completed_at[slot] >= 0 && cycle == reference.completed_at[slot] + 1) begin
+      early_reuses++;
     end
 
     hits_before = residency.sure_hits;
@@ -1403,8 +1410,42 @@ module tb_syros_tl1;
     check_registers();
   endtask
 
-  // miss entries, ways and recombine records exhausted. Every step outgrows the largest
-  // accepted MISS_ENTRIES (32) as well as the smallest (8).
+  // A full slot ring emptied at one quad per cycle, with the filter reading every completed
+  // slot in its last allowed cycle: each freed slot takes its next quad in the cycle after
+  // stage_done_valid, and that quad's hits are staged from seven cycles later. One quad
+  // whose bank 0 lookup misses holds the ring head while all-hit conflict-free quads,
+  // offered in every cycle, fill the other 63 slots.
+  task automatic ring_reuse();
+    longint reuses_before;
+    reuses_before = early_reuses;
+    u_filter.latest_percent = 100;
+    u_l2.latency_min = 120;
+    u_l2.latency_max = 120;
+    build_start();
+    build_lookup(fresh_line(0, 62), 2);
+    for (int bank = 1; bank < BANKS; bank++) begin
+      build_lookup(hot_line(bank), 2);
+    end
+    offers.push_back(build_finish());
+    repeat (3 * SLOTS) begin
+      build_start();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        build_lookup(hot_line(bank), 2);
+      end
+      offers.push_back(build_finish());
+    end
+    wait_drained();
+    u_filter.latest_percent = 50;
+    $display("full slot ring: %0d quads accepted into a slot in the cycle after its completion",
+             early_reuses - reuses_before);
+    if (early_reuses - reuses_before < SLOTS - 1) begin
+      fail($sformatf("only %0d slots of a full ring were taken again in the cycle after their completion",
+                     early_reuses - reuses_before));
+    end
+  endtask
+
+  // miss entries, ways, recombine records and quad slots exhausted. Every step outgrows the
+  // largest accepted MISS_ENTRIES (32) as well as the smallest (8).
   task automatic run_pressure();
     logic [31:0] value;
     line_t      by_bank [BANKS];
@@ -1514,6 +1555,9 @@ module tb_syros_tl1;
       offers.push_back(spread_quad(by_bank, 8'hff));
     end
     wait_drained();
+
+    // the slot ring full, and emptied at one quad per cycle
+    ring_reuse();
 
     // victim order in an empty set of every bank
     u_l2.latency_min = 20;
@@ -2159,6 +2203,7 @@ module tb_syros_tl1;
     window_count = 0;
     texture_resets = 0;
     intake_waits = 0;
+    early_reuses = 0;
     build_count = 0;
     enter_reset();
 

@@ -20,9 +20,10 @@ module tl1_filter_model
   timeunit 1ns;
   timeprecision 1fs;
 
-  // The filter reads a completed slot at most seven cycles after quad complete, which is
-  // the earliest cycle in which a new quad in that slot can be staged. A read in cycle c
-  // sees the staging writes of cycles before c.
+  // The filter reads a completed slot at most seven cycles after quad complete, and a new
+  // quad in that slot may be staged from the cycle after (Syros-TL1 interface, Filter
+  // staging). A read in cycle c sees the staging writes of cycles before c, and a staging
+  // write in the cycle of the last allowed read fails.
   localparam int LATEST_READ = 7;
 
   // share of reads made as late as allowed, changed by the test
@@ -106,7 +107,7 @@ module tl1_filter_model
           for (int lane = 0; lane < 4; lane++) begin
             if (stage_mask[4*bank + lane]) begin
               index = int'(stage_index[16*bank + 4*lane +: 4]);
-              if (cycle < completed_at[slot] + LATEST_READ) begin
+              if (cycle <= completed_at[slot] + LATEST_READ) begin
                 fail($sformatf("bank %0d staged texel %0d into slot %0d %0d cycles after the slot's last quad completed",
                                bank, index, slot, cycle - completed_at[slot]));
               end else if (awaiting[slot]) begin

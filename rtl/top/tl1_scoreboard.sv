@@ -135,9 +135,11 @@ module tl1_scoreboard
 
   assign tail_slot = tail;
 
-  // A free in this cycle always leaves room. Without one, the ring is full next
-  // cycle if it is full now or this cycle's quad takes the last slot.
-  assign slot_free_next = free || !(in_flight[SLOT_BITS] || ((in_flight == (SLOT_BITS+1)'(SLOTS - 1)) && accept));
+  // Intake may open next cycle unless the ring is full now or this cycle's quad takes
+  // the last slot. A slot freed in this cycle still counts as taken: quad complete
+  // names it in the next cycle, d, and the filter may read it until d + 7, so a new
+  // quad enters it from d + 1 and is staged from d + 8.
+  assign slot_free_next = !(in_flight[SLOT_BITS] || ((in_flight == (SLOT_BITS+1)'(SLOTS - 1)) && accept));
 
   // filter tags
   tl1_slot_tags u_tags (
