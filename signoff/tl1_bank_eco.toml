@@ -101,4 +101,4 @@ gds = "$eco/tl1_bank/final.gds"
 [[allow]]
 what = "unread_input"
 names = ["fill_entry[5]"]
-reason = "fill and request ids are six bits on the links, and with 28 miss entries the top bit is always 0, so the bank has no use for it"
+reason = "fill and request ids are six bits on the links. MISS_ENTRIES is 20, so entry numbers run from 0 to 19, and any accepted count (up to 32) keeps them below 32: bit 5 is always 0 and the bank has no use for it"
