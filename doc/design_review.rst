@@ -83,8 +83,10 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        pends all four ways of one set.
      - serious
      - Such a miss, or one whose slot records are in use, parks in a per-bank queue outside
-       the pipeline and re-enters in a free cycle. The bank holds intake while a lookup is
-       parked, and the specification lists where the hit bound then fails.
+       the pipeline and re-enters in a free cycle. The bank holds intake while its parking
+       queue could not take every lookup still in flight (``hold_intake``, raised when
+       more than 9 of its 32 places are taken), and the specification lists where the
+       hit bound then fails.
      - both models, ``pressure`` (all entries busy, a column walk that pends every way of a
        set, written so that it also holds at ``MISS_ENTRIES`` = 8)
      - passed: both models, ``pressure`` at 20 entries; not run at 8 entries, since the bench may not override parameters

@@ -56,9 +56,9 @@ After ``rst_tex_n`` rises, ``quad_ready`` stays low until the banks are out of r
 it rises within 16 ``clk_tex`` cycles of the release if nothing else holds intake. A quad may be offered from the first cycle, and
 it is taken when ``quad_ready`` rises.
 
-The banks enter reset three cycles after the hub, and ``stage_valid`` can still pulse in
-the first cycles of a texture reset, for quads that the reset drops. The filter must
-ignore the staging ports while ``rst_tex_n`` is low, or be reset with it.
+``stage_valid`` is ANDed with the texture reset synchronizer's output, like
+``stage_done_valid``, ``l2_req_valid``, ``quad_ready`` and ``l2_fill_credit``, and it is
+low from the second rising edge of ``clk_tex`` after ``rst_tex_n`` falls.
 
 The block has no invalidation other than the texture reset. Texture data must not change
 in memory while its lines can be cached, or the texture reset must be asserted after such
@@ -76,8 +76,9 @@ Both links are credit-based, and L2 must follow these rules.
   the block starts with that many credits. Each ``l2_req_credit`` pulse gives one back.
 * After the reset L2 holds no fill credit. The block returns two ``l2_fill_credit``
   pulses, one per line buffer, and one more after each line it has passed on. The first
-  two come when intake opens, 8 ``clk_tex`` cycles after ``rst_tex_n`` rises, and the L2
-  end must have left reset by then to count them. L2 starts
+  two come when intake opens, about 10 ``clk_tex`` cycles after ``rst_tex_n`` rises and
+  two cycles apart, and the L2 end must have left reset within 8 cycles of the rise to
+  count them. L2 starts
   a line only with a credit, and one credit covers both beats of the line.
 * Each request is answered by one line, on ``l2_fill_id`` = ``{bank, id}``. Lines
   may come in any order, the beats of two lines may interleave, and the two beats of a

@@ -211,12 +211,12 @@ and ``j`` the lane (0 to 3).
      - test mode, selects the raw resets in place of the synchronizers
    * - ``scan_in``
      - in
-     - 200
+     - 232
      -
-     - chain inputs: top chains 0 to 23, bank ``b`` chains at 24 + 22 ``b``
+     - chain inputs: top chains 0 to 23, bank ``b`` chains at 24 + 26 ``b``
    * - ``scan_out``
      - out
-     - 200
+     - 232
      -
      - chain outputs, same numbering (tied low in RTL, stitched in the layout)
 
@@ -332,7 +332,7 @@ Bits    Field             Access   Reset  Description
 ======  ================  =======  =====  ==================================================
 
 An armed bank flips bit 0 of its next tag write, which is the tag write of its next fill.
-Arming a bank that is already armed has no further effect.
+Arming a bank whose earlier arm is not yet used has no further effect.
 
 Counters (addresses 1, 2 and 4)
 -------------------------------
@@ -556,7 +556,8 @@ same ``fill_entry``. The bank pulses ``fill_credit`` when its line buffer is fre
 **Events.** ``ev_hit``, ``ev_miss`` and ``ev_parity`` are per-cycle events, and
 ``busy_entries`` is a level.
 
-**Parity.** A ``parity_arm`` pulse arms the bank for one flipped tag write.
+**Parity.** A ``parity_arm`` pulse in cycle ``c`` arms the bank from cycle ``c + 2`` for
+one flipped tag write. If the bank is still armed then, the pulse has no effect.
 
 
 Where requests meet
@@ -624,8 +625,8 @@ what happens or that the order is free.
      - Events that reach a counter in the cycle of the clear are lost. Events a few cycles
        either side can land on either side of it, and the order is free.
    * - Parity arm racing a tag write
-     - The arm applies to the first tag write after the pulse reaches the bank. A tag write
-       in the same cycle as the arm may or may not be flipped.
+     - The arm applies to the first tag write from two cycles after the pulse reaches the
+       bank's port.
    * - Quad offered in the cycle a texture reset falls
      - ``quad_ready`` falls with the reset. The quad is not taken unless the clock edge
        came first. A quad taken before the reset is dropped.

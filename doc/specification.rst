@@ -167,7 +167,7 @@ enable                    CONTROL.enable is 1
 slot free                 fewer than 64 quads in flight, counting a quad accepted in ``t``
                           and still counting the slot freed in ``t``
 engine not busy           the engine will not still hold a quad at the end of ``t + 1``
-no hold                   no bank has a lookup parked (``hold_intake``)
+no hold                   no bank raises ``hold_intake``
 no bubble                 no bubble is due (see Free cycles and bubbles)
 credits                   each bank holds at least three lookup credits
 ========================  ==============================================================
@@ -223,7 +223,9 @@ that bank's next tag write. This lets tests reach the path.
 The victim is chosen among the ways of the set that are not pending, an invalid way
 first (the lowest) and otherwise by tree pseudo-LRU (3 bits per set, in flops). The
 tree's root chooses between ways 0 and 1 and ways 2 and 3, and every hit and every
-allocation turns each node on its path away from the way it used. For example, after four
+allocation turns each node on its path away from the way it used. At each node the
+tree's choice is taken unless every way on that side is pending, in which case the other
+side is taken. For example, after four
 misses fill an empty set in ways 0 to 3, a fifth line replaces the line of way 0.
 
 
@@ -286,7 +288,8 @@ are written from the line buffer. A lookup issued before the fill write misses o
 pending way and joins the entry. A lookup issued after it hits, and its data SRAM read
 comes one cycle after the data write.
 
-**Replay.** Each waiting slot of the entry then takes one free cycle. Its records are read
+**Replay.** Each waiting slot of the entry then takes one free cycle, lowest slot number
+first. Its records are read
 at compare, and in the next cycle the texels come from the line buffer into the staging
 register, with the report. The slot's in-use flop clears.
 
@@ -312,8 +315,12 @@ re-enters through the issue stage in a free cycle, after fills and replays, and 
 through tag compare again. Usually its own request has filled the line by then, and it
 hits. If the line is still on its way it joins the entry, now with its records, and if
 the line was evicted meanwhile it allocates again. A lookup whose slot's records are
-still taken parks once more. Which parked lookup re-enters first is not specified. The
-bank raises ``bubble_req`` while parked work is ready to re-enter. Each lookup is counted
+still taken parks once more. Parked lookups re-enter in queue order from the head, and
+only a ready head re-enters. Each time an entry is released, a fill write issues or a
+replay issues, every parked lookup becomes ready. A re-entering lookup gives up its
+place, and if it parks again it takes a new one at the tail, not ready unless it parks
+in such a cycle. The bank raises ``bubble_req`` while the head of the parking queue is
+ready. Each lookup is counted
 once, as a miss when it first allocates or joins, and otherwise as a hit or miss when it
 completes.
 
@@ -430,8 +437,9 @@ must therefore run during reset. Clock-gate enables are ORed with the domain's r
 let gated flops see the reset too. The minimum reset lengths are given in
 *Syros-TL1 integration notes*, Clocks and resets.
 
-``quad_ready``, ``l2_fill_credit`` and ``csr_ack`` are ANDed with their domain's
-synchronizer output. They fall as soon as the reset is asserted, and no port accepts a
+The transfer outputs ``quad_ready``, ``stage_valid``, ``stage_done_valid``,
+``l2_req_valid`` and ``l2_fill_credit`` are ANDed with the texture domain's synchronizer
+output, and ``csr_ack`` with the register-port domain's. They fall as soon as the reset is asserted, and no port accepts a
 transfer while the logic behind it is in reset. The hub's reset reaches each bank through
 two top register stages and then the bank's input register, and a bank enters and leaves
 reset three cycles after the hub. Intake opens only after a release counter shows
@@ -455,22 +463,6 @@ cleared, and ``csr_ack`` falls at once. The texture side sees the request fall a
 its acknowledge flop. An access in progress is dropped. A write may or may not have taken
 effect, depending on whether the texture side had performed it, and the master repeats
 it. Texture traffic and register contents are not affected.
-
-
-Model checking
-==============
-
-The miss path's protocol is model-checked in Murphi before its RTL, at the smallest size
-at which requests collide. The model ``tl1_messages`` covers miss requests, request and
-fill credits, fills, replays and slot completion, and treats any message that a state
-does not expect as an error. The model ``tl1_bank_pipeline`` follows the bank pipeline
-cycle by cycle: tag read, compare and miss-tracker match, allocation and join, fill
-write, entry release and replay walk, with the stalls and bypasses stated above and no
-others. Both check ownership, data, order and deadlock.
-
-Neither model has run yet. Their findings, the decisions their writer had to take, and
-anything a model leaves out to stay under five minutes are to be recorded in this
-section, and each counterexample becomes a testbench case.
 
 
 Floorplan
