@@ -45,6 +45,8 @@ Run    Commit    Level       Stage reached   WNS (ps)  TNS      Hold (ps)  Overf
 024    6f36eab   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
 024    6f36eab   syros_tl1   sign-off        +42.6     0        +11.2      1,319      0      218,984 (77.7%) (18)
 025    d6ae7ed   both        hand-off views  -         -        -          -          -      - (19)
+026    a8ad86d   tl1_bank    sign-off        +32.5     0        +4.8       70 (5)     0      19,166 (58.6%)
+026    a8ad86d   syros_tl1   sign-off        +18.8     0        +10.6      1,325      0      218,984 (77.8%) (20)
 =====  ========  ==========  ==============  ========  =======  =========  =========  =====  =====================
 
 (1) Hold at the input ports before clock tree synthesis and hold repair, slow corner,
@@ -105,3 +107,8 @@ folder in one piece (3 hours 17 minutes); every figure equal; see run 024.
 every clock-to-output and insertion arc is shorter at each faster corner: PASS at both
 levels, and the damaged case with slow delays in the bank's fast view fails; see run
 025.
+
+(20) The scoreboard's slot reuse mended and the top laid out again, ``make signoff``
+from an empty build folder in one piece (3 hours 20 minutes): the bank as run 024, the
+top SIGNOFF OPEN on levels alone at both periods (ECO: +15.3 ps setup at SS, +10.6 ps
+hold at FF at 892.9 ps); see run 026.
