@@ -65,8 +65,8 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
      - ``multi_lookup`` (bound asserted on every hit of a conflict-free quad, mixed with
        multi-lookup quads), placed timing of the intake compare path at the slow corner
      - passed: ``multi_lookup``; the compare path to the ready flops meets setup at SS in the
-       top's whole sign-off, whose worst path over all ends has +42.6 ps at 925.9 ps (runs
-       021, 022 and 024) and +41.5 ps at 892.9 ps after the ECO (runs 022 and 024)
+       top's whole sign-off, whose worst path over all ends has +18.8 ps at 925.9 ps and
+       +15.3 ps at 892.9 ps after the ECO (run 026)
    * - R5
      - A bubble does not reach a bank a fixed number of cycles later. The extra lookup of a
        multi-lookup quad, or a backlog in the bank's FIFO, takes the empty cycle, and a
@@ -166,12 +166,11 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        registers, and insertion delay is not spent from them. The specification now says
        so and gives the staging wire lengths.
      - sign-off port budget checks in both databases, flat timing across the hierarchy
-     - passed: port budgets in the whole sign-off of the bank and the top (run 021),
-       and flat timing in both modes at SS and FF in run 021 (setup +41.2 ps, hold
-       +4.8 ps); at 892.9 ps, the ECO bank's port budgets (run 021) and the ECO's flat
-       run on OpenROAD's extraction (runs 021 and 022); the ECO top's port budgets in
-       its whole sign-off (runs 022 and 024, setup +41.5 ps at SS, hold +10.9 ps at FF);
-       run 024 gave the base's and the ECO's flat runs again with the same figures
+     - passed: port budgets in the whole sign-off of the bank and the top, and flat
+       timing in both modes at SS and FF (setup +14.3 ps, hold +4.8 ps); at 892.9 ps,
+       the port budgets in the whole sign-off of the ECO bank and the ECO top (setup
+       +15.3 ps at SS, hold +10.6 ps at FF) and the ECO's flat run (setup +8.2 ps, hold
+       +4.4 ps), all in run 026
    * - R14
      - The staging pins of ``u_bank1`` to ``u_bank4`` face north (MX and R180), contrary to
        the plan's text, and their wires run about 350 um.
@@ -180,7 +179,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
        in the channels and the hub.
      - placed timing of the staging outputs of ``u_bank2`` to ``u_bank4``
      - passed: the staging budgets, stated at the final clock, in the top's whole
-       sign-off (runs 018, 021, 022 and 024) and in the ECO top's (runs 022 and 024)
+       sign-off and in the ECO top's (run 026)
    * - R15
      - The quad was given as 622 bits wide instead of 620. The top's estimate of 17,000
        cells looks low against a count of its flops, comparators and scoreboard (about
@@ -189,7 +188,7 @@ the Murphi models (see *Syros-TL1 specification*, Model checking).
      - Width corrected. The first synthesis settles the top's size and the plan follows
        it, not the design. The testbench runs in both simulators.
      - first synthesis cell counts (specification, Cell counts)
-     - passed: run 001 and later syntheses (bank 21,744 cells, top 37,073 in runs 018 and 021)
+     - passed: run 001 and later syntheses (bank 21,744 cells, top 36,875 in run 026)
    * - R16
      - A second missed lookup of a quad in one bank closes intake for an L2 round trip. A
        cold bank 0 gets a quad reading all 16 texels of one line (four lookups): the first

@@ -26,15 +26,15 @@ within 5 ps at both corners:
 =============  ===========================  ==========  ==========
 Clock          Registers                    SS          FF
 =============  ===========================  ==========  ==========
-``clk_tex``    62,927 (7,423 in the top)    497.5 ps    319.3 ps
-``clk_csr``    53                           265.5 ps    159.5 ps
+``clk_tex``    62,927 (7,423 in the top)    529.7 ps    340.8 ps
+``clk_csr``    53                           360.2 ps    226.3 ps
 =============  ===========================  ==========  ==========
 
-These are the figures of run 021 (flat timing of both levels on their sign-off
-parasitics, layout 020c). In that run the top's own registers lay 1.3 ps after the mean
-at SS and 1.0 ps at FF, and each bank's within 2.8 ps of it at SS and 3.8 ps at FF. The
-ECO database has the same clock tree; its flat run at 892.9 ps (run 022) gives 497.5 ps
-at SS and 319.4 ps at FF for ``clk_tex``, and the same figures for ``clk_csr``.
+These are the figures of run 026 (flat timing of both levels on their sign-off
+parasitics). The top's own registers lie 3.7 ps before the mean at SS and 2.1 ps after
+it at FF, and each bank's within 3.7 ps of it at SS and 4.1 ps at FF. The ECO database
+has the same clock tree; its flat run at 892.9 ps gives 529.8 ps at SS and 340.8 ps at
+FF for ``clk_tex``, and the same figures for ``clk_csr``.
 
 Both resets are active low, asserted asynchronously and released through a two-flop
 synchronizer inside the block. All other flops reset synchronously, and each clock must
@@ -208,13 +208,13 @@ static IR limit of 3% per rail is shared as 1% for the bank partition and 2% for
 top, and sign-off measures it with the supply ideal at these straps. The chip's grid
 must be budgeted on top of that.
 
-On the sign-off workload at the typical corner (0.7 V) the block drew 589.0 mW in run
-021, about 841 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
-drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst (run 018
-placed it over ``u_bank1`` and ``u_bank2``; the grid has not changed since). The ECO
-database, on its workload at 892.9 ps, drew 601.4 mW (about 859 mA from each rail), each
-bank 73.0 mW (104 mA), with a static drop of 1.42% on ``VDD`` and 1.37% on ``VSS`` (run
-022). The SRAMs' power is an estimate, as their views are.
+On the sign-off workload at the typical corner (0.7 V) the block drew 589.4 mW in run
+026, about 842 mA from each rail, of which each bank took 71.6 mW (102 mA). The static
+drop inside the block was 1.39% on ``VDD`` and 1.34% on ``VSS`` at its worst, over
+``u_bank1`` and ``u_bank2``. The ECO database, on its workload at 892.9 ps, drew
+601.8 mW (about 860 mA from each rail), each bank 73.0 mW (104 mA), with a static drop
+of 1.42% on ``VDD`` and 1.37% on ``VSS``. The SRAMs' power is an estimate, as their
+views are.
 
 
 Hand-off views
@@ -244,7 +244,7 @@ written in a session of its own. The bank's Liberty views and abstract are those
 the top was built with, written the same way from the layout tool's own extraction.
 The hand-off's check holds every clock-to-output and insertion arc of each level
 shorter at TT than at SS and at FF than at TT, so a view written with another
-corner's delays fails it (run 025: fast over slow 0.55 to 0.68 on both databases).
+corner's delays fails it (run 026: fast over slow 0.55 to 0.70 on both databases).
 Each SDC file holds the level's constraints evaluated in its mode on the final layout
 and sign-off's parasitics, so it needs no other file. Its port budgets name the register
 nearest the mean clock arrival. ``MANIFEST`` lists every file with its size and SHA-256.
