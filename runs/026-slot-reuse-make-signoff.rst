@@ -34,7 +34,7 @@ A 13th run of its own did not fit: the sign-off command's design check allows at
 bench runs (it failed with 13), so the step went into ``pressure``, the run that
 exhausts the bank's and the block's resources.
 
-Bench results, in the simulator (``poppy``) on the RTL:
+Bench results, in the simulator on the RTL:
 
 ==================  ==========================  ==========================================
 Run                 RTL before ``16b0ffb``      RTL at ``16b0ffb``
