@@ -55,7 +55,7 @@ its texels staged seven cycles after the completion. The sign-off command's desi
 bench groups passed on the mended RTL (a partial run, 12 runs).
 
 The same cause elsewhere: the other resources that intake or a link hands out again
-were read for a free counted in the cycle it happens. The top's line buffers return
+were read for a free that counts in the cycle it happens. The top's line buffers return
 their L2 fill credit in the cycle after their last row leaves, and the bank fill
 credits and lookup credits are registered before they count; none has a read window
 that a reuse in the freeing cycle would break. Only ``slot_free_next`` had the term.
