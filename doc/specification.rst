@@ -317,9 +317,9 @@ hits. If the line is still on its way it joins the entry, now with its records, 
 the line was evicted meanwhile it allocates again. A lookup whose slot's records are
 still taken parks once more. Parked lookups re-enter in queue order from the head, and
 only a ready head re-enters. Each time an entry is released, a fill write issues or a
-replay issues, every parked lookup becomes ready. A re-entering lookup gives up its
-place, and if it parks again it takes a new one at the tail, not ready unless it parks
-in such a cycle. The bank raises ``bubble_req`` while the head of the parking queue is
+replay frees its slot's records (the cycle after its compare), every parked lookup
+becomes ready. A re-entering lookup gives up its place, and if it parks again it takes a
+new one at the tail, not ready unless it parks in such a cycle. The bank raises ``bubble_req`` while the head of the parking queue is
 ready. Each lookup is counted
 once, as a miss when it first allocates or joins, and otherwise as a hit or miss when it
 completes.
